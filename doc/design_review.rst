@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
+plan. Each row is a case that they worked through and that broke the plan as it stood, with the fix that went into
+the plan and the test or run that shows it. Rows R1 to R14 come from the first round. Rows S1 to S6 come from a second
+reading of the plan, in which nothing was run; each of them held against the plan, and the fix is now part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Records on channels 5, 9, 5 in consecutive cycles. The write-back of the first lands on the edge at which the
+       third reads entry 5 on the other port, and the macros have no conflict handling, so the third is encoded
+       against a stale value.
+     - serious
+     - The write-back is the transaction itself and issues one cycle after the read. Only the previous transaction is
+       in flight, and a read of the entry it is writing is suppressed and forwarded.
+     - bench run ``channels``; assertion on same-entry access in ``compressor``
+   * - R2
+     - Random data with every transaction matching at the top rank gives about 77 bits per core cycle against 64
+       bits of buffer writes. Dropping only below a threshold drops nothing, and the word queue overflows.
+     - serious
+     - A rising rank threshold whose last level drops every rank, each level leaving room for the records in flight.
+       Drops happen before the table write and are counted. Ingress never stalls.
+     - bench run ``workload`` (port rate, drop counts against the scoreboard); queue overflow assertion
+   * - R3
+     - A wrapped buffer starts in the middle of a record, so the host cannot find record boundaries.
+     - blocking
+     - Segments of 128 words, each starting with a record at bit 0.
+     - bench run ``wrap``; model tests of segment decoding
+   * - R4
+     - After a wrap the oldest record of a channel is a difference against an overwritten value, and after reset the
+       channel table holds unknown data.
+     - blocking
+     - 256 channel-valid flags, cleared at reset and at each segment start, so the first record of a channel in a
+       segment is a full value.
+     - bench run ``wrap``; random start state runs; four-state reset check
+   * - R5
+     - Post-trigger count 0 cuts off the triggering record, a sparse trigger leaves its record in the packer, and an
+       idle port has nothing to drain.
+     - serious
+     - The stop waits for every accepted record, the packer flushes its partial word with a pad code, and every drain
+       opens with a header, so an empty buffer drains its header alone.
+     - bench run ``trigger``
+   * - R6
+     - The freeze control register is on ``clk_div2`` and loads at cycle 10, not 9.
+     - minor
+     - Latency table corrected, with 2 cycles to spare.
+     - ``FIGURE freeze_latency_cycles`` in bench run ``workload``
+   * - R7
+     - The reset synchronizer can release on either of two ``clk_src`` edges, so the divided clocks start on any
+       phase and a neighbour one cycle off loses or doubles a beat.
+     - blocking
+     - Toggle registers ``probeN_phase`` and ``readout_phase`` show every divided edge at the boundary.
+     - bench run ``phase``
+   * - R8
+     - In shift mode the reset synchronizers are scan flops driving asynchronous resets, so a shifted 0 clears
+       chains.
+     - serious
+     - ``test_mode`` selects each reset from its pin after the last stage, and no chain ends on a synchronizer's
+       first stage.
+     - scan shift simulation; sign-off crossings in both modes
+   * - R9
+     - An APB write in flight when ``rst_n`` asserts is carried out after the reset on freshly reset registers, and
+       completes OKAY.
+     - serious
+     - The ``pclk`` side ends a pending access with ``apb_slverr`` when it sees the core reset, and the core side acts
+       only on a request edge seen after its own reset.
+     - bench run ``resets``
+   * - R10
+     - Channel-table read at the slow corner: 5.58 ns derated clock-to-output, 0.32 ns setup and 0.2 ns uncertainty
+       leave 0.35 ns, and a late SRAM clock eats it.
+     - serious
+     - Each channel-table SRAM is clocked about 0.4 ns ahead of its capture flops, and a script reports the offset.
+     - slow-corner setup at placement and sign-off
+   * - R11
+     - Gated trees from one central clock unit leave about 4.5 ns of unshared clock path at a crossing flop.
+     - serious
+     - Gate groups beside each partition, fed by one balanced ``clk_src`` trunk.
+     - related-clock skew report at crossing flops, per instance and corner
+   * - R12
+     - Sizing to 62% from the netlist before scan gives 83 to 87% after the tree and repair.
+     - serious
+     - Utilization is measured on the placed design, and the partition is sized from the scan netlist with 20%
+       growth allowed.
+     - floorplan target check in CI
+   * - R13
+     - On a 3.3 x 2.2 mm die the blockage leaves the comparator bank too little room at the west end.
+     - serious
+     - Unit regions sized from the synthesized area, SRAMs placed around the blockage.
+     - partition placement run and picture
+   * - R14
+     - A top pin on an edge that a band touches cannot be routed, since the top has no free layer over a partition.
+     - minor
+     - Test pins on the south edge east of the bands, west-edge pins placed onto the partition pins.
+     - pin-side check in CI; top routing
+   * - S1
+     - The freeze waits for a triggering record to be written, but a lone record sits in the packer until the flush
+       that the freeze itself starts, and ports without the triggering record never see it. No buffer freezes.
+     - blocking
+     - Every port counts ``POST_COUNT`` half-rate cycles from the freeze, with or without traffic, then stops the
+       ranker, lets the accepted records through and flushes.
+     - bench run ``trigger`` (sparse match, idle ports, count 0)
+   * - S2
+     - A record that does not fit in the last word of a segment moves to the next segment after it was already
+       encoded as a difference against the old one, so a host starting there after a wrap decodes it wrong.
+     - serious
+     - The compressor counts the segment's bits and closes it before encoding when a record of the largest size
+       might not fit. The closing record is a full value and tells the packer to pad.
+     - bench run ``wrap``; model tests of the close boundary
+   * - S3
+     - The drain header gives a word count of 512 for every wrapped buffer and does not say where the first whole
+       segment starts, and the drop counters go on counting after the freeze.
+     - serious
+     - The header carries the oldest address and the first-segment offset, and the counters stop at the stop.
+     - bench run ``wrap``; drop counts in ``workload``
+   * - S4
+     - A core reset moves the divider phase while the probe receiver keeps its old phase, and a beat is lost at the
+       first ``probe_ready``.
+     - serious
+     - ``probeN_ready`` and ``readout_valid`` stay 0 for 4 phase changes after reset, in which the neighbours
+       realign.
+     - bench run ``phase`` (neighbour starting on each phase)
+   * - S5
+     - The phase outputs are timed only against the divided clocks, so they may change after the next ``clk_src``
+       edge, where the neighbours sample them.
+     - serious
+     - The phase outputs also carry an output delay on ``clk_src`` (3.2 ns budget) and come from registers beside
+       their pins.
+     - constraints of both levels; sign-off slack
+   * - S6
+     - A ``presetn`` pulse during an APB write clears the address and data while the core side samples them, so a
+       mixed value can be written to an unrelated register.
+     - serious
+     - Address and data are held in registers that ``presetn`` does not reset and that load only while the handshake
+       is idle, with a four-phase request.
+     - bench run ``resets`` (``presetn`` during a write)
