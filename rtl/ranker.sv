@@ -1,0 +1,105 @@
+// Drop by rank against the word queue fill, and the capture counters.
+module ranker
+  import trf_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        capture_clear,
+  input  logic                        capture_stopped,
+  input  logic [4:0]                  queue_fill,
+
+  input  logic                        cmp_valid,
+  input  logic [TXN_BITS-1:0]         cmp_txn,
+  input  logic [COMPARATORS-1:0]      cmp_match,
+  input  logic [1:0]                  cmp_rank,
+
+  output logic                        record_valid,
+  output logic [TXN_BITS-1:0]         record_txn,
+
+  output logic [31:0]                 match_count,
+  output logic [31:0]                 record_count,
+  output logic [RANKS-1:0][31:0]      drop_count
+);
+
+  // DROP LEVEL
+  logic [2:0] ranks_dropped;          // ranks below this are dropped
+  logic       matched;
+  logic       accepting;
+  logic       drop;
+
+  always_comb begin
+    if (queue_fill >= 5'(DROP_LEVEL_ALL)) begin
+      ranks_dropped = 3'd4;
+    end else if (queue_fill >= 5'(DROP_LEVEL_3)) begin
+      ranks_dropped = 3'd3;
+    end else if (queue_fill >= 5'(DROP_LEVEL_2)) begin
+      ranks_dropped = 3'd2;
+    end else if (queue_fill >= 5'(DROP_LEVEL_1)) begin
+      ranks_dropped = 3'd1;
+    end else begin
+      ranks_dropped = 3'd0;
+    end
+  end
+
+  assign matched = cmp_valid && (cmp_match != '0);
+  assign accepting = !capture_stopped && !capture_clear;
+  assign drop = {1'b0, cmp_rank} < ranks_dropped;
+
+  // RECORD REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= matched && !drop && accepting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_txn <= cmp_txn;
+  end
+
+  // COUNT EVENTS
+  // Registered to keep the increments out of the drop decision path.
+  logic             match_event;
+  logic [RANKS-1:0] drop_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_event <= 1'b0;
+      drop_event <= '0;
+    end else begin
+      match_event <= matched && accepting;
+      for (int r = 0; r < RANKS; r++) begin
+        drop_event[r] <= matched && drop && accepting && (cmp_rank == 2'(r));
+      end
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_count <= '0;
+      record_count <= '0;
+      drop_count <= '0;
+    end else if (capture_clear) begin
+      match_count <= '0;
+      record_count <= '0;
+      drop_count <= '0;
+    end else begin
+      if (match_event && match_count != '1) begin
+        match_count <= match_count + 32'd1;
+      end
+
+      if (record_valid && record_count != '1) begin
+        record_count <= record_count + 32'd1;
+      end
+
+      for (int r = 0; r < RANKS; r++) begin
+        if (drop_event[r] && drop_count[r] != '1) begin
+          drop_count[r] <= drop_count[r] + 32'd1;
+        end
+      end
+    end
+  end
+
+endmodule
