@@ -242,8 +242,8 @@ Top registers
      - RO
      - bits 15:0: bits 47:32 of the same
 
-Comparators 16 to 17 of a port have mask bits only at the default size of 16 comparators; with more than 16 comparators
-the level masks cover the first 16 of each port.
+A level mask covers comparators 0 to 15 of each port. With more than 16 comparators in a port, the others can record
+but cannot trigger.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -420,7 +420,8 @@ timestamp in each port's header is at most 12 more than the timestamp of that ed
 When every port is frozen, the top drains them in port order through the merge buffer to the readout port
 (``STATUS.draining``), and sets ``STATUS.drained`` after the last word of port 3 has been taken by the merge buffer.
 
-A write of ``CONTROL.arm`` clears the sequence (level 0). If the trigger has fired, the arm is carried out only once
+A write of ``CONTROL.arm`` clears the sequence (level 0). Before the trigger has fired it does nothing else, and the
+ports go on capturing. If the trigger has fired, the arm is carried out only once
 ``STATUS.drained`` is 1: it clears ``triggered`` and ``freeze``, and every port then clears its buffer, counters and
 segment state and starts a new capture. An arm written while the trigger has fired and the drain is not done has no
 effect. After ``rst_n`` every port is capturing and the sequencer is at level 0.
