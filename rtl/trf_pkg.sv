@@ -45,7 +45,7 @@ package trf_pkg;
 
   // TIMESTAMP
   localparam int TIMESTAMP_BITS = 48;
-  localparam logic [47:0] TIMESTAMP_START = 48'd0;   // counter value after reset, sets the timestamp of the first phase change
+  localparam logic [47:0] TIMESTAMP_START = 48'd14;   // counter value after reset, sets the timestamp of the first phase change
   localparam int FIRST_PHASE_TIMESTAMP = 16;
 
   // TRIGGER
