@@ -212,7 +212,7 @@ Top registers
    * - 0x00C
      - ``TRIGGER_CONTROL``
      - RW
-     - bits 2:0 ``levels`` (0 disables the sequencer, 1 to 4), bit 8 ``cross_out``
+     - bits 2:0 ``levels`` (0 disables the sequencer, 1 to 4, and 5 to 7 act as 4), bit 8 ``cross_out``
    * - 0x010 + 0x10 L
      - ``LEVEL_MASK_LO`` (L = 0 to 3)
      - RW
@@ -424,7 +424,9 @@ A write of ``CONTROL.arm`` clears the sequence (level 0). Before the trigger has
 ports go on capturing. If the trigger has fired, the arm is carried out only once
 ``STATUS.drained`` is 1: it clears ``triggered`` and ``freeze``, and every port then clears its buffer, counters and
 segment state and starts a new capture. An arm written while the trigger has fired and the drain is not done has no
-effect. After ``rst_n`` every port is capturing and the sequencer is at level 0.
+effect. After an arm that clears a fired trigger, the sequencer ignores matches and ``force`` until every port has
+dropped ``frozen``, which takes a few core cycles. After ``rst_n`` every port is capturing and the sequencer is at
+level 0.
 
 Drain format
 ------------

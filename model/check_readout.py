@@ -162,7 +162,7 @@ def parse_log(text):
 
 def find_firing(round_, cross_always):
     config = round_.trigger
-    if not 1 <= config.levels <= TRIGGER_LEVELS:
+    if config.levels == 0:
         return None
     by_cycle = {}
     for transactions in round_.transactions:
@@ -185,7 +185,7 @@ def find_firing(round_, cross_always):
             vectors[transaction.port] = transaction.vector
         if not config.satisfied(level, vectors, cross_always):
             continue
-        if level == config.levels - 1:
+        if level == min(config.levels, TRIGGER_LEVELS) - 1:
             mask_hits = [transaction for transaction in present
                          if transaction.vector & config.level_masks[level][transaction.port]]
             if mask_hits:
@@ -197,13 +197,13 @@ def find_firing(round_, cross_always):
 
 def freeze_window(round_, report, label):
     config = round_.trigger
-    if not 1 <= config.levels <= TRIGGER_LEVELS:
+    if config.levels == 0:
         if not round_.force_written:
             report.errors.append(f"{label}: the buffers froze although the sequencer is disabled "
                                  f"(levels {config.levels}) and no force was written")
             return None
         return None, None, [], "force"
-    uses_cross = any(config.level_cross_in[:config.levels])
+    uses_cross = any(config.level_cross_in[:min(config.levels, TRIGGER_LEVELS)])
     late = find_firing(round_, cross_always=False)
     early = find_firing(round_, cross_always=True) if uses_cross else late
     upper = late.edge + FREEZE_LATENCY_MAX if late else None

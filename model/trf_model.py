@@ -554,8 +554,8 @@ class TriggerSequencer:
         self.trigger_time = None
 
     def step(self, vectors, cross_trigger_in=False, time=None):
-        levels = self.config.levels
-        if self.triggered or not 1 <= levels <= TRIGGER_LEVELS:
+        levels = min(self.config.levels, TRIGGER_LEVELS)
+        if self.triggered or levels == 0:
             return False
         if not self.config.satisfied(self.level, vectors, cross_trigger_in):
             return False
