@@ -127,6 +127,8 @@ module compressor
   logic [LEN_BITS-1:0]     stage3_difference_bytes;
   logic [6:0]              stage3_full_length;
   logic [6:0]              stage3_difference_length;
+  logic [COUNT_BITS-1:0]   stage3_full_threshold;     // close level less the full-value record
+  logic [COUNT_BITS-1:0]   stage3_difference_threshold;
   logic                    stage3_seen;            // channel already in this segment
 
   logic [TXN_BITS-1:0]     previous_value;
@@ -150,6 +152,8 @@ module compressor
     stage3_difference_bytes <= difference_bytes;
     stage3_full_length <= record_bits(full_bytes);
     stage3_difference_length <= record_bits(difference_bytes);
+    stage3_full_threshold <= COUNT_BITS'(SEGMENT_CLOSE_BITS) - COUNT_BITS'(record_bits(full_bytes));
+    stage3_difference_threshold <= COUNT_BITS'(SEGMENT_CLOSE_BITS) - COUNT_BITS'(record_bits(difference_bytes));
   end
 
   // CHANNEL FLAGS
@@ -190,16 +194,21 @@ module compressor
   logic                    full_value;
   logic [LEN_BITS-1:0]     length_bytes;
   logic [6:0]              length_bits;
-  logic [COUNT_BITS-1:0]   count_base;
+  logic [6:0]              kept_length;
   logic [COUNT_BITS-1:0]   count_next;
+  logic                    full_next;
 
-  // Both lengths come from registers, so the loop holds only this mux and the add
   assign full_value = segment_full | ~stage3_seen;
   assign length_bits = full_value ? stage3_full_length : stage3_difference_length;
   assign length_bytes = full_value ? stage3_full_bytes : stage3_difference_bytes;
 
-  assign count_base = segment_full ? '0 : segment_count;
-  assign count_next = count_base + COUNT_BITS'(length_bits);
+  // The close test compares the count with thresholds made a stage earlier, in parallel with
+  // the add, and segment_full selects only at the end. A closing record starts the count
+  // afresh, and one record alone can never fill a segment.
+  assign kept_length = stage3_seen ? stage3_difference_length : stage3_full_length;
+  assign count_next = segment_full ? COUNT_BITS'(stage3_full_length) : segment_count + COUNT_BITS'(kept_length);
+  assign full_next = ~segment_full & (stage3_seen ? (segment_count > stage3_difference_threshold)
+                                                  : (segment_count > stage3_full_threshold));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +219,7 @@ module compressor
       segment_full <= 1'b0;
     end else if (stage3_valid) begin
       segment_count <= count_next;
-      segment_full <= count_next > COUNT_BITS'(SEGMENT_CLOSE_BITS);
+      segment_full <= full_next;
     end
   end
 

@@ -76,30 +76,30 @@ module ranker
   end
 
   // COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      match_count <= '0;
-      record_count <= '0;
-      drop_count <= '0;
-    end else if (capture_clear) begin
-      match_count <= '0;
-      record_count <= '0;
-      drop_count <= '0;
-    end else begin
-      if (match_event && match_count != '1) begin
-        match_count <= match_count + 32'd1;
-      end
+  event_counter u_match_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (capture_clear),
+    .event_valid (match_event),
+    .count       (match_count)
+  );
 
-      if (record_valid && record_count != '1) begin
-        record_count <= record_count + 32'd1;
-      end
+  event_counter u_record_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (capture_clear),
+    .event_valid (record_valid),
+    .count       (record_count)
+  );
 
-      for (int r = 0; r < RANKS; r++) begin
-        if (drop_event[r] && drop_count[r] != '1) begin
-          drop_count[r] <= drop_count[r] + 32'd1;
-        end
-      end
-    end
+  for (genvar r = 0; r < RANKS; r++) begin : g_drop
+    event_counter u_drop_counter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (capture_clear),
+      .event_valid (drop_event[r]),
+      .count       (drop_count[r])
+    );
   end
 
 endmodule

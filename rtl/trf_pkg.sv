@@ -2,7 +2,7 @@
 package trf_pkg;
 
   // SIZING
-  localparam int COMPARATORS = 16;       // per port, 4 to 18
+  localparam int COMPARATORS = 18;       // per port, 4 to 18
   localparam int PORTS = 4;
   localparam int RANKS = 4;
 
