@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+bench=tolosar_trf_tb
+log=${1:-build/model/model_check.log}
+seed=${SEED:-1}
+limit=${MODEL_CHECK_TIMEOUT:-3600}
+python=${PYTHON:-python3}
+
+# BENCH AND FILE LIST
+for needed in "tb/$bench.sv" rtl/tolosar_trf.sv; do
+  if [[ ! -f $needed ]]; then
+    echo "run_model_check: $needed does not exist, so the model_check run cannot be built" >&2
+    exit 2
+  fi
+done
+
+list=tb/$bench.f
+if [[ ! -f $list ]]; then
+  shopt -s nullglob
+  lists=(tb/*.f)
+  if (( ${#lists[@]} != 1 )); then
+    echo "run_model_check: no file list tb/$bench.f, and tb/ holds ${#lists[@]} other .f files" >&2
+    exit 2
+  fi
+  list=${lists[0]}
+fi
+
+# SIMULATION
+mkdir -p "$(dirname "$log")"
+echo "run_model_check: poppy sim -f $list --top $bench --seed $seed +test=model_check > $log"
+status=0
+timeout "$limit" poppy sim -f "$list" --top "$bench" --seed "$seed" --threads 1 +test=model_check \
+  >"$log" 2>&1 || status=$?
+if (( status != 0 )); then
+  echo "run_model_check: poppy sim exited with status $status (124 is the ${limit} s time-out); last lines of $log:" >&2
+  tail -n 20 "$log" >&2
+  exit 1
+fi
+
+# READOUT CHECK
+"$python" -m model.check_readout --quiet "$log"
