@@ -8,31 +8,39 @@ module timestamp
   output logic [TIMESTAMP_BITS-1:0]             core_timestamp
 );
 
-  localparam int HALF = TIMESTAMP_BITS / 2;
+  localparam int PART = TIMESTAMP_BITS / 3;
 
-  logic [HALF-1:0]           count_low;
-  logic [HALF-1:0]           count_high;
-  logic                      low_full;          // low half is all ones
+  logic [PART-1:0]           count_low;
+  logic [PART-1:0]           count_middle;
+  logic [PART-1:0]           count_high;
+  logic                      low_full;          // low part is all ones
+  logic                      middle_full;       // middle part is all ones
   logic [TIMESTAMP_BITS-1:0] count;
 
   // COUNTER
-  // The carry into the high half is registered one cycle ahead, so no carry runs
-  // through all 48 bits in one cycle.
+  // Three 16-bit parts, with the carries out of the low and middle parts registered a
+  // cycle ahead, so no carry runs through more than 16 bits in one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_low <= TIMESTAMP_START[HALF-1:0];
-      count_high <= TIMESTAMP_START[TIMESTAMP_BITS-1:HALF];
-      low_full <= (TIMESTAMP_START[HALF-1:0] == '1);
+      count_low <= TIMESTAMP_START[PART-1:0];
+      count_middle <= TIMESTAMP_START[2*PART-1:PART];
+      count_high <= TIMESTAMP_START[TIMESTAMP_BITS-1:2*PART];
+      low_full <= (TIMESTAMP_START[PART-1:0] == '1);
+      middle_full <= (TIMESTAMP_START[2*PART-1:PART] == '1);
     end else begin
       count_low <= count_low + 1'b1;
-      low_full <= (count_low == {{(HALF-1){1'b1}}, 1'b0});
+      low_full <= (count_low == {{(PART-1){1'b1}}, 1'b0});
       if (low_full) begin
+        count_middle <= count_middle + 1'b1;
+        middle_full <= (count_middle == {{(PART-1){1'b1}}, 1'b0});
+      end
+      if (low_full && middle_full) begin
         count_high <= count_high + 1'b1;
       end
     end
   end
 
-  assign count = {count_high, count_low};
+  assign count = {count_high, count_middle, count_low};
 
   // COPIES
   // The top's copy has the same stage as the partitions' copies and leads their
