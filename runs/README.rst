@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something, newest last. Slack is the worst setup slack at the slow corner (1.08 V,
+125 C) in ns, TNS in ns, hold the worst hold slack at the fast corner. A dash means the stage did not produce the
+figure. Commits are those of the inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - 8205851
+     - both
+     - synthesis
+     - -0.43 / -0.28
+     - -
+     - -
+     - -
+     - -
+     - 27,631 + 4,894 cells
+     - `synth-1 <synth-1.rst>`_
+   * - synth-2
+     - ece70b0
+     - both
+     - synthesis
+     - +0.27 / +0.13
+     - 0
+     - -
+     - -
+     - -
+     - 28,918 + 4,925 cells
+     - `synth-2 <synth-2.rst>`_
+   * - place-1
+     - cf8768a
+     - trf_port
+     - detailed placement
+     - 0.00 (-4.25)
+     - 0 (-2,502)
+     - -0.24
+     - 0
+     - -
+     - 58.5%
+     - `place-1 <place-1.rst>`_
+   * - place-1
+     - cf8768a
+     - tolosar_trf
+     - detailed placement
+     - +0.06
+     - 0
+     - -0.14
+     - 0
+     - -
+     - 14.1% of the strip
+     - `place-1 <place-1.rst>`_
