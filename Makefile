@@ -1,5 +1,6 @@
 include tools/synth.mk
 include tools/pnr.mk
+include tools/scan.mk
 
 .PHONY: all ci images check-layout test-layout
 
