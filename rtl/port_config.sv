@@ -199,26 +199,78 @@ module port_config
     end
   end
 
-  // READ MUX
-  // The comparator words are or-ed under a one-hot select, to avoid a priority chain.
-  logic [31:0] comparator_read;
-  logic [31:0] port_read;
+  // READ SELECT
+  // A read takes three edges after the request, so that no path gathers the comparator words from
+  // across the band in one cycle: a one-hot comparator select first, then one word from each group
+  // of comparators, then the response. The bus allows eight cycles.
+  logic                   select_valid;
+  logic                   select_read;
+  logic [COMPARATORS-1:0] read_select;
+  logic [11:2]            read_addr;
 
-  always_comb begin
-    comparator_read = '0;
-    for (int c = 0; c < COMPARATORS; c++) begin
-      if (request_addr[11:5] == 7'(c)) begin
-        comparator_read = comparator_read | comparator_words[c][request_addr[4:2]];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_read <= 1'b0;
+    end else begin
+      select_valid <= request_valid;
+      select_read <= request_valid && !request_write;
     end
   end
 
+  // The address is held for the port registers, which are read on the response edge.
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      read_addr <= request_addr;
+    end
+    for (int c = 0; c < COMPARATORS; c++) begin
+      read_select[c] <= request_addr[11:5] == 7'(c);
+    end
+  end
+
+  // GROUP WORDS
+  // Each group ors its comparator words under the one-hot select, to avoid a priority chain.
+  logic                            response_valid;
+  logic                            response_read;
+  logic [COMPARE_GROUPS-1:0][31:0] group_read;
+
+  for (genvar g = 0; g < COMPARE_GROUPS; g++) begin : g_group
+    logic [31:0] group_word;
+
+    always_comb begin
+      group_word = '0;
+      for (int c = 0; c < COMPARATORS; c++) begin
+        if ((c * COMPARE_GROUPS / COMPARATORS == g) && read_select[c]) begin
+          group_word = group_word | comparator_words[c][read_addr[4:2]];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_read[g] <= group_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_read <= 1'b0;
+    end else begin
+      response_valid <= select_valid;
+      response_read <= select_read;
+    end
+  end
+
+  // RESPONSE
+  logic [31:0] port_read;
+  logic [31:0] read_word;
+
   always_comb begin
     port_read = '0;
-    if (request_addr[11:4] == DROPS_ADDR[11:4]) begin
-      port_read = drop_count[request_addr[3:2]];
+    if (read_addr[11:4] == DROPS_ADDR[11:4]) begin
+      port_read = drop_count[read_addr[3:2]];
     end else begin
-      case (request_addr)
+      case (read_addr)
         POST_COUNT_ADDR[11:2]:    port_read = {16'd0, post_count};
         PORT_STATUS_ADDR[11:2]:   port_read = {11'd0, queue_fill, 13'd0, wrapped, stopping, frozen};
         WORDS_WRITTEN_ADDR[11:2]: port_read = words_written;
@@ -229,15 +281,21 @@ module port_config
     end
   end
 
-  // RESPONSE
+  always_comb begin
+    read_word = port_read;
+    for (int g = 0; g < COMPARE_GROUPS; g++) begin
+      read_word = read_word | group_read[g];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ready <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ready <= request_valid;
-      if (request_valid && !request_write) begin
-        cfg_rdata <= comparator_read | port_read;
+      cfg_ready <= response_valid;
+      if (response_read) begin
+        cfg_rdata <= read_word;
       end else begin
         cfg_rdata <= '0;
       end

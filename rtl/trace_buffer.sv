@@ -77,6 +77,20 @@ module trace_buffer
     .read_data   (buffer_wdata)
   );
 
+  // DRAIN CHECK
+  // The packer and the queue are checked on the core clock beside them, and the stop sequence reads
+  // this one register across the band. Once capture has settled the flag only rises, and its lag of
+  // one core cycle only delays frozen.
+  logic pipeline_empty;
+
+  always_ff @(posedge clk_src or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_empty <= 1'b1;
+    end else begin
+      pipeline_empty <= packer_empty & queue_empty;
+    end
+  end
+
   // FREEZE CONTROL
   logic                      freeze_control;
   logic                      freeze_taken;
@@ -132,7 +146,7 @@ module trace_buffer
         end
       end
       STOP_FLUSH: begin
-        if (packer_empty && queue_empty) begin
+        if (pipeline_empty) begin
           stop_next = STOP_FROZEN;
         end
       end

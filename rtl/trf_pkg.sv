@@ -5,6 +5,7 @@ package trf_pkg;
   localparam int COMPARATORS = 18;       // per port, 4 to 18
   localparam int PORTS = 4;
   localparam int RANKS = 4;
+  localparam int COMPARE_GROUPS = 2;     // comparators placed together, with their own beat copy and read word
 
   // SCAN
   localparam int PORT_CHAINS = 4;        // per partition, related clocks

@@ -74,8 +74,9 @@ module trf_port
   end
 
   // PROBE INGRESS
-  logic                txn_valid;
-  logic [TXN_BITS-1:0] txn;
+  logic                                    txn_valid;
+  logic [TXN_BITS-1:0]                     txn;
+  logic [COMPARE_GROUPS-1:0][TXN_BITS-1:0] split_txn;
 
   port_ingress u_ingress (
     .clk_src     (clk_src),
@@ -86,7 +87,8 @@ module trf_port
     .probe_ready (probe_ready),
     .probe_phase (probe_phase),
     .txn_valid   (txn_valid),
-    .txn         (txn)
+    .txn         (txn),
+    .split_txn   (split_txn)
   );
 
   // CONFIGURATION
@@ -144,6 +146,7 @@ module trf_port
   comparator_bank u_comparators (
     .clk            (clk_src),
     .rst_n          (core_rst_n),
+    .split_txn      (split_txn),
     .txn_valid      (txn_valid),
     .txn            (txn),
     .compare_enable (compare_enable),
