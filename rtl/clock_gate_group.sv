@@ -3,6 +3,7 @@ module clock_gate_group #(
   parameter bit WITH_DIV4 = 1'b0
 ) (
   input  logic clk_src,
+  input  logic stage_clk,             // top's balanced clk_src
   input  logic rst_n,
   input  logic test_mode,
   input  logic scan_en,
@@ -24,7 +25,9 @@ module clock_gate_group #(
   );
 
   // HALF RATE
-  always_ff @(posedge gated_clk_src or negedge rst_n) begin
+  // The enable stages run on the top's own clk_src tree, not on this group's output, which
+  // feeds a partition pin ahead of the partition's tree and would clock them 2 ns early.
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       div2_enable_stage <= 1'b0;
     end else begin
@@ -43,7 +46,7 @@ module clock_gate_group #(
   if (WITH_DIV4) begin : g_div4
     logic div4_enable_stage;
 
-    always_ff @(posedge gated_clk_src or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         div4_enable_stage <= 1'b0;
       end else begin

@@ -30,6 +30,7 @@ module clock_unit
     .WITH_DIV4 (1'b1)
   ) u_group_top (
     .clk_src        (clk_src),
+    .stage_clk      (core_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -43,6 +44,7 @@ module clock_unit
   // PARTITION CLOCKS
   clock_gate_group u_group_port0 (
     .clk_src        (clk_src),
+    .stage_clk      (core_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -55,6 +57,7 @@ module clock_unit
 
   clock_gate_group u_group_port1 (
     .clk_src        (clk_src),
+    .stage_clk      (core_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -67,6 +70,7 @@ module clock_unit
 
   clock_gate_group u_group_port2 (
     .clk_src        (clk_src),
+    .stage_clk      (core_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -79,6 +83,7 @@ module clock_unit
 
   clock_gate_group u_group_port3 (
     .clk_src        (clk_src),
+    .stage_clk      (core_clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
