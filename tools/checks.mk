@@ -1,0 +1,30 @@
+# PROJECT CHECKS
+# What sign-off leaves to the project: flat timing of the top with its four partitions, skew and
+# insertion delay across the levels, and the floorplan figures of the final layouts. The driver runs
+# its OpenROAD scripts in the router's shell and prints each figure against the plan's limit.
+CHECKS_THREADS := 4
+CHECKS = python3 signoff/checks/run_checks.py --threads $(CHECKS_THREADS) --shell "bash tools/run_router_tcl.sh"
+
+.PHONY: checks signoff test-signoff-checks
+
+checks:
+	$(CHECKS)
+
+test-signoff-checks:
+	python3 -m pytest -q tests/test_signoff_checks.py
+
+# SIGN-OFF
+# Both levels are laid out again from their synthesized netlists: without the stage hashes every
+# stage reruns, the partition's views included. Then sign-off of the partition and the top, the
+# project's checks, the reset check and the scan shift all run, and the target fails if any failed.
+SIGNOFF_HASHES = $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).sha256)) \
+	build/trf_port/abstract.sha256
+
+signoff:
+	rm -f $(SIGNOFF_HASHES)
+	$(MAKE) layout gds
+	status=0; \
+	signoff run signoff/trf_port.toml --out build/signoff/trf_port || status=1; \
+	signoff run signoff/tolosar_trf.toml --out build/signoff/tolosar_trf || status=1; \
+	$(CHECKS) --step reset_check="bash tools/run_reset_check.sh" --step scan_shift="$(MAKE) scan-shift" || status=1; \
+	exit $$status
