@@ -1,0 +1,2684 @@
+// Self-checking top-level testbench of Tolosar-TRF.
+module tolosar_trf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import trf_pkg::*;
+  import trf_bench_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_TRIGGER_CONTROL = 12'h00C;
+  localparam logic [11:0] REG_LEVEL_MASK_LO = 12'h010;
+  localparam logic [11:0] REG_LEVEL_MASK_HI = 12'h014;
+  localparam logic [11:0] REG_LEVEL_CONTROL = 12'h018;
+  localparam logic [11:0] REG_TIMESTAMP_LO = 12'h060;
+  localparam logic [11:0] REG_TIMESTAMP_HI = 12'h064;
+  localparam logic [11:0] REG_TRIGGER_TIME_LO = 12'h068;
+  localparam logic [11:0] REG_TRIGGER_TIME_HI = 12'h06C;
+  localparam logic [11:0] REG_POST_COUNT = 12'h400;
+  localparam logic [11:0] REG_PORT_STATUS = 12'h404;
+  localparam logic [11:0] REG_WORDS_WRITTEN = 12'h408;
+  localparam logic [11:0] REG_MATCHES = 12'h40C;
+  localparam logic [11:0] REG_RECORDS = 12'h410;
+  localparam logic [11:0] REG_DROPS = 12'h420;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4601;
+
+  // comparator words
+  localparam int WORD_VALUE_LO = 0;
+  localparam int WORD_VALUE_HI = 1;
+  localparam int WORD_MASK_LO = 2;
+  localparam int WORD_MASK_HI = 3;
+  localparam int WORD_ADDR_LOW = 4;
+  localparam int WORD_ADDR_HIGH = 5;
+  localparam int WORD_CONTROL = 6;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real PCLK_START = 3.7;
+  localparam int APB_TIMEOUT_CYCLES = 400;
+
+  // The stop cycle is known only to within the pipeline depth. A transaction counted before the stop has its
+  // beat no later than STOP_LATE cycles after the end of the post-trigger count, and one left out no earlier
+  // than STOP_EARLY cycles before it. The cross-trigger path has no latency limit, so only a gross bound is kept.
+  localparam int STOP_LATE = 2;
+  localparam int STOP_EARLY = 24;
+  localparam int CROSS_LATENCY_BOUND = 32;
+  localparam int FREEZE_LATENCY_LIMIT = 12;
+  localparam int TRIGGER_LONG_POST = 16'h0FFF;
+
+  typedef enum int {FIRE_NONE, FIRE_MATCH, FIRE_CROSS, FIRE_FORCE} fire_kind_t;
+
+  typedef struct {
+    bit           valid;
+    logic [127:0] data;
+  } beat_t;
+
+  // DUT SIGNALS
+  logic         clk_src;
+  logic         pclk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic         rst_n;
+  logic         presetn;
+  logic [3:0]   probe_valid;
+  logic [127:0] probe_data [PORTS];
+  logic [3:0]   probe_ready;
+  logic [3:0]   probe_phase;
+  logic         readout_valid;
+  logic [63:0]  readout_data;
+  logic         readout_ready;
+  logic         readout_phase;
+  logic         cross_trigger_in;
+  logic         cross_trigger_out;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [15:0]  apb_addr;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+
+  tolosar_trf dut (
+    .clk_src           (clk_src),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .probe0_valid      (probe_valid[0]),
+    .probe0_data       (probe_data[0]),
+    .probe0_ready      (probe_ready[0]),
+    .probe0_phase      (probe_phase[0]),
+    .probe1_valid      (probe_valid[1]),
+    .probe1_data       (probe_data[1]),
+    .probe1_ready      (probe_ready[1]),
+    .probe1_phase      (probe_phase[1]),
+    .probe2_valid      (probe_valid[2]),
+    .probe2_data       (probe_data[2]),
+    .probe2_ready      (probe_ready[2]),
+    .probe2_phase      (probe_phase[2]),
+    .probe3_valid      (probe_valid[3]),
+    .probe3_data       (probe_data[3]),
+    .probe3_ready      (probe_ready[3]),
+    .probe3_phase      (probe_phase[3]),
+    .readout_valid     (readout_valid),
+    .readout_data      (readout_data),
+    .readout_ready     (readout_ready),
+    .readout_phase     (readout_phase),
+    .cross_trigger_in  (cross_trigger_in),
+    .cross_trigger_out (cross_trigger_out),
+    .apb_sel           (apb_sel),
+    .apb_enable        (apb_enable),
+    .apb_write         (apb_write),
+    .apb_addr          (apb_addr),
+    .apb_wdata         (apb_wdata),
+    .apb_rdata         (apb_rdata),
+    .apb_ready         (apb_ready),
+    .apb_slverr        (apb_slverr)
+  );
+
+  // RUN CONTROL
+  string       test_name;
+  real         clk_period;
+  int          seed;
+  int          errors;
+  bit          trace_on;
+  logic [63:0] random_state;
+
+  // CLOCKS
+  initial begin
+    clk_src = 1'b0;
+    clk_period = 6.4516;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk_src = ~clk_src;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_START);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ERRORS AND RANDOM NUMBERS
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic logic [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [63:0] draw;
+    draw = random64();
+    return int'(draw[62:32] % 31'(limit));
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random64(), random64()};
+  endfunction
+
+  // MONITOR STATE
+  bit          rst_high_at_edge;
+  bit          judging;              // from the first rst_n assertion on
+  int          reset_edges;
+  int          edges_after_release;
+  bit          phase_started;
+  bit          readout_started;
+  int          probe_changes;
+  int          readout_changes;
+  int          edges_since_probe_change;
+  int          edges_since_readout_change;
+  longint      now_time;
+  longint      total_edges;
+  longint      quarter_edges;
+  logic [3:0]  ready_before;
+  logic [3:0]  phase_before;
+  logic        readout_phase_before;
+  logic        readout_valid_before;
+  logic [63:0] readout_data_before;
+  logic        cross_out_before;
+  logic        cross_in_before;
+  bit          hr_edge;
+  bit          qr_edge;
+  longint      first_change_edge;
+
+  // DRIVERS
+  beat_t       beat_queue [PORTS][$];
+  int          host_ready_percent;
+  int          cross_in_cycles;
+
+  // SCOREBOARD STATE
+  comparator_t comparator_bank [PORTS][COMPARATORS];
+  logic [15:0] post_count [PORTS];
+  logic [31:0] trigger_control;
+  logic [31:0] level_mask_lo [TRIGGER_LEVELS];
+  logic [31:0] level_mask_hi [TRIGGER_LEVELS];
+  logic [31:0] level_control [TRIGGER_LEVELS];
+  match_t      match_log [PORTS][$];
+  longint      beats_taken [PORTS];
+  logic [63:0] second_half_hits;
+  longint      second_half_time;
+  int          second_half_port [64];
+  int          second_half_index [64];
+
+  // sequencer reference
+  int          reference_level;
+  bit          fired;
+  fire_kind_t  fire_kind;
+  longint      fire_time;
+  int          fire_port;
+  int          fire_index;
+  longint      force_start;
+  longint      force_end;
+  bit          fire_cross_out;
+  int          cross_out_pulses;
+  longint      cross_out_time;
+
+  // drain collection
+  int          drain_port;
+  int          drain_header_words;
+  longint      drain_data_left;
+  logic [63:0] drain_header [PORTS][HEADER_DRAIN_WORDS];
+  logic [63:0] drain_data [PORTS][$];
+  bit          drain_done;
+  int          drains_checked;
+  longint      drain_first_quarter;
+  longint      drain_last_quarter;
+  longint      drain_words;
+
+  // sustained window
+  bit          window_open;
+  longint      window_beats [PORTS];
+  longint      window_first [PORTS];
+  longint      window_last [PORTS];
+
+  // figures
+  longint      port_rate_permille;
+  longint      readout_rate_permille;
+  longint      freeze_latency_cycles;
+  longint      stop_offsets [$];
+
+  // coverage tallies
+  int          seen_same_channel [4];
+  int          seen_drop_between;
+  bit          fire_record_kept;
+  bit          report_figures;
+  coding_stats_t decoded_totals;
+  coding_stats_t encode_totals [PORTS];
+
+  // INITIAL STATE
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    probe_valid = '0;
+    foreach (probe_data[p])
+      probe_data[p] = '0;
+    readout_ready = 1'b0;
+    cross_trigger_in = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    errors = 0;
+    trace_on = 1'b0;
+    host_ready_percent = 100;
+    cross_in_cycles = 0;
+    reset_edges = 0;
+    total_edges = 0;
+    quarter_edges = 0;
+    drains_checked = 0;
+    port_rate_permille = -1;
+    readout_rate_permille = -1;
+    freeze_latency_cycles = -1;
+    rst_high_at_edge = 1'b0;
+    judging = 1'b0;
+    window_open = 1'b0;
+    seen_drop_between = 0;
+    decoded_totals = '{default: 0};
+    foreach (encode_totals[p])
+      encode_totals[p] = '{default: 0};
+    fire_record_kept = 1'b0;
+    foreach (seen_same_channel[i])
+      seen_same_channel[i] = 0;
+    clear_monitor();
+    clear_registers();
+    clear_capture();
+  end
+
+  function automatic void clear_monitor();
+    edges_after_release = 0;
+    phase_started = 1'b0;
+    readout_started = 1'b0;
+    probe_changes = 0;
+    readout_changes = 0;
+    edges_since_probe_change = 0;
+    edges_since_readout_change = 0;
+    now_time = 0;
+    ready_before = '0;
+    phase_before = '0;
+    readout_phase_before = 1'b0;
+    readout_valid_before = 1'b0;
+    readout_data_before = '0;
+    cross_out_before = 1'b0;
+    cross_in_before = 1'b0;
+    hr_edge = 1'b0;
+    qr_edge = 1'b0;
+    first_change_edge = -1;
+    second_half_hits = '0;
+  endfunction
+
+  function automatic void clear_registers();
+    foreach (comparator_bank[p, c])
+      comparator_bank[p][c] = '0;
+    foreach (post_count[p])
+      post_count[p] = '0;
+    trigger_control = '0;
+    foreach (level_mask_lo[l]) begin
+      level_mask_lo[l] = '0;
+      level_mask_hi[l] = '0;
+      level_control[l] = '0;
+    end
+  endfunction
+
+  function automatic void clear_capture();
+    foreach (match_log[p]) begin
+      match_log[p] = {};
+      drain_data[p] = {};
+      beats_taken[p] = 0;
+    end
+    reference_level = 0;
+    fired = 1'b0;
+    fire_kind = FIRE_NONE;
+    fire_time = 0;
+    fire_port = -1;
+    fire_index = -1;
+    fire_cross_out = 1'b0;
+    cross_out_pulses = 0;
+    cross_out_time = -1;
+    clear_drain();
+  endfunction
+
+  function automatic void clear_drain();
+    drain_port = 0;
+    drain_header_words = 0;
+    drain_data_left = 0;
+    drain_done = 1'b0;
+    drain_first_quarter = -1;
+    drain_last_quarter = -1;
+    drain_words = 0;
+    foreach (drain_data[p])
+      drain_data[p] = {};
+  endfunction
+
+  // MONITOR AND NEIGHBOURS
+  // Everything is sampled at the falling edge of clk_src, where the values after the last rising edge are
+  // settled, and the inputs are changed there too, half a cycle away from the edges that take them.
+  always @(posedge clk_src)
+    rst_high_at_edge = rst_n;
+
+  always @(negedge clk_src) begin : monitor
+    logic [3:0] phase_now;
+    logic       readout_phase_now;
+    bit         probe_changed;
+    bit         readout_changed;
+
+    total_edges++;
+    phase_now = probe_phase;
+    readout_phase_now = readout_phase;
+
+    if (!rst_n || !rst_high_at_edge || !judging) begin
+      if (!rst_n) begin
+        reset_edges++;
+        if (reset_edges == 1)
+          core_reset_started();
+        // outputs held in reset, judged once the reset has acted
+        if (reset_edges >= 3 && judging) begin
+          if (probe_ready != '0)
+            fail($sformatf("probe ready %b while rst_n is low", probe_ready));
+          if (readout_valid)
+            fail("readout_valid while rst_n is low");
+          if (cross_trigger_out)
+            fail("cross_trigger_out while rst_n is low");
+          if (phase_now != '0 || readout_phase_now)
+            fail("phase output not 0 while rst_n is low");
+        end
+      end
+      if (rst_n)
+        reset_edges = 0;
+      clear_monitor();
+      probe_valid = '0;
+      readout_ready = (host_ready_percent >= 100);
+      cross_trigger_in = 1'b0;
+      cross_in_cycles = 0;
+    end else begin
+      reset_edges = 0;
+      edges_after_release++;
+      probe_changed = 1'b0;
+      readout_changed = 1'b0;
+
+      // PHASE OUTPUTS
+      if (phase_now != {4{phase_now[0]}})
+        fail($sformatf("probe phase outputs differ: %b", phase_now));
+      if (!phase_started) begin
+        if (phase_now[0] != 1'b0) begin
+          phase_started = 1'b1;
+          probe_changed = 1'b1;
+          probe_changes = 1;
+          edges_since_probe_change = 0;
+          now_time = FIRST_PHASE_TIMESTAMP;
+          first_change_edge = total_edges;
+          if (edges_after_release > 16)
+            fail($sformatf("first probe phase change %0d clk_src edges after rst_n rose", edges_after_release));
+        end else if (edges_after_release == 17) begin
+          fail("no probe phase change within 16 clk_src cycles of rst_n rising");
+        end
+      end else begin
+        now_time++;
+        edges_since_probe_change++;
+        probe_changed = (phase_now[0] != phase_before[0]);
+        if (probe_changed != (edges_since_probe_change == 2))
+          fail($sformatf("probe phase %s %0d edges after its last change",
+                         probe_changed ? "changed" : "held", edges_since_probe_change));
+        if (probe_changed) begin
+          probe_changes++;
+          edges_since_probe_change = 0;
+        end
+      end
+
+      if (!readout_started) begin
+        if (readout_phase_now != 1'b0) begin
+          readout_started = 1'b1;
+          readout_changed = 1'b1;
+          readout_changes = 1;
+          edges_since_readout_change = 0;
+          if (!probe_changed)
+            fail("first readout phase change off a probe phase change");
+          if (edges_after_release > 16)
+            fail($sformatf("first readout phase change %0d clk_src edges after rst_n rose", edges_after_release));
+        end else if (edges_after_release == 17) begin
+          fail("no readout phase change within 16 clk_src cycles of rst_n rising");
+        end
+      end else begin
+        edges_since_readout_change++;
+        readout_changed = (readout_phase_now != readout_phase_before);
+        if (readout_changed != (edges_since_readout_change == 4))
+          fail($sformatf("readout phase %s %0d edges after its last change",
+                         readout_changed ? "changed" : "held", edges_since_readout_change));
+        if (readout_changed) begin
+          readout_changes++;
+          edges_since_readout_change = 0;
+          if (!probe_changed)
+            fail("readout phase changed off a probe phase change");
+        end
+      end
+      hr_edge = probe_changed;
+      qr_edge = readout_changed;
+      if (qr_edge)
+        quarter_edges++;
+
+      // STARTUP WINDOW AND READY
+      if (probe_changes < STARTUP_PHASE_CHANGES) begin
+        if (probe_ready != '0)
+          fail($sformatf("probe ready %b after %0d phase changes, inside the startup window", probe_ready, probe_changes));
+      end else if (probe_ready != 4'hF) begin
+        fail($sformatf("probe ready %b after the startup window", probe_ready));
+      end
+      if (readout_changes < STARTUP_PHASE_CHANGES && readout_valid)
+        fail("readout_valid inside the startup window");
+
+      // READOUT STABILITY
+      if (!qr_edge) begin
+        if (readout_valid != readout_valid_before || (readout_valid && readout_data != readout_data_before))
+          fail("readout_valid or readout_data changed off a quarter-rate edge");
+      end else if (readout_valid_before && !readout_ready) begin
+        if (!readout_valid || readout_data != readout_data_before)
+          fail("readout word not held until taken");
+      end
+      if (readout_valid && !fired)
+        fail("readout_valid with no trigger fired");
+      if (readout_valid && drain_done)
+        fail("readout_valid after the last word of the drain");
+
+      // CROSS TRIGGER OUT
+      if (cross_trigger_out) begin
+        if (cross_out_before)
+          fail("cross_trigger_out high for more than one clk_src cycle");
+        else begin
+          cross_out_pulses++;
+          cross_out_time = now_time;
+        end
+      end
+
+      // SEQUENCER REFERENCE AND PROBE NEIGHBOUR
+      sequence_edge();
+
+      // READOUT HOST
+      if (qr_edge) begin
+        if (readout_valid_before && readout_ready)
+          take_readout_word(readout_data_before);
+        readout_ready = (random_below(100) < host_ready_percent);
+      end
+
+      // CROSS TRIGGER IN
+      cross_in_before = cross_trigger_in;
+      if (cross_in_cycles > 0) begin
+        cross_trigger_in = 1'b1;
+        cross_in_cycles--;
+      end else begin
+        cross_trigger_in = 1'b0;
+      end
+    end
+
+    ready_before = probe_ready;
+    phase_before = phase_now;
+    readout_phase_before = readout_phase_now;
+    readout_valid_before = readout_valid;
+    readout_data_before = readout_data;
+    cross_out_before = cross_trigger_out;
+  end
+
+  function automatic void core_reset_started();
+    clear_registers();
+    clear_capture();
+    foreach (beat_queue[p])
+      beat_queue[p] = {};
+  endfunction
+
+  // Takes the beats at a half-rate edge, feeds the reference sequencer and offers the next beats.
+  function automatic void sequence_edge();
+    logic [63:0] hits_first;
+    logic [63:0] hits_second;
+    int          first_port [64];
+    int          first_index [64];
+    int          second_port [64];
+    int          second_index [64];
+    longint      second_time;
+
+    // second halves of the beats taken at the last edge come one core cycle after their first halves
+    hits_second = second_half_hits;
+    second_time = second_half_time;
+    second_port = second_half_port;
+    second_index = second_half_index;
+    hits_first = '0;
+    second_half_hits = '0;
+
+    if (hr_edge) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (probe_valid[p] && ready_before[p]) begin
+          logic [COMPARATORS-1:0] hits [2];
+          int                     index [2];
+          take_beat(p, probe_data[p], hits, index);
+          for (int c = 0; c < 16 && c < COMPARATORS; c++) begin
+            if (hits[0][c]) begin
+              hits_first[16 * p + c] = 1'b1;
+              first_port[16 * p + c] = p;
+              first_index[16 * p + c] = index[0];
+            end
+            if (hits[1][c]) begin
+              second_half_hits[16 * p + c] = 1'b1;
+              second_half_port[16 * p + c] = p;
+              second_half_index[16 * p + c] = index[1];
+            end
+          end
+          probe_valid[p] = 1'b0;
+        end
+      end
+      second_half_time = now_time;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!probe_valid[p] && beat_queue[p].size() > 0) begin
+          beat_t beat;
+          beat = beat_queue[p].pop_front();
+          probe_valid[p] = beat.valid;
+          probe_data[p] = beat.valid ? beat.data : random128();
+        end
+      end
+    end
+
+    // one level step at most in each core cycle
+    if (!fired && trigger_control[2:0] != 3'd0 && trigger_control[2:0] <= 3'(TRIGGER_LEVELS)) begin
+      logic [63:0] mask;
+      logic [63:0] by_first;
+      logic [63:0] by_second;
+      bit          by_cross;
+      mask = {level_mask_hi[reference_level], level_mask_lo[reference_level]};
+      by_first = hits_first & mask;
+      by_second = hits_second & mask;
+      by_cross = cross_in_before && level_control[reference_level][0];
+      if (by_first != '0 || by_second != '0 || by_cross) begin
+        reference_level++;
+        if (reference_level == int'(trigger_control[2:0])) begin
+          fired = 1'b1;
+          fire_cross_out = trigger_control[8];
+          if (by_second != '0) begin
+            int bit_index;
+            bit_index = lowest_set(by_second);
+            fire_kind = FIRE_MATCH;
+            fire_time = second_time;
+            fire_port = second_port[bit_index];
+            fire_index = second_index[bit_index];
+          end else if (by_first != '0) begin
+            int bit_index;
+            bit_index = lowest_set(by_first);
+            fire_kind = FIRE_MATCH;
+            fire_time = now_time;
+            fire_port = first_port[bit_index];
+            fire_index = first_index[bit_index];
+          end else begin
+            fire_kind = FIRE_CROSS;
+            fire_time = now_time;
+            fire_port = -1;
+            fire_index = -1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic int lowest_set(input logic [63:0] vector);
+    for (int i = 0; i < 64; i++) begin
+      if (vector[i])
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void take_beat(input int p, input logic [127:0] data, output logic [COMPARATORS-1:0] hits [2],
+                                    output int index [2]);
+    beats_taken[p]++;
+    if (trace_on)
+      $display("TRACE BEAT %0d %0d %032x", p, now_time, data);
+    if (window_open) begin
+      if (window_beats[p] == 0)
+        window_first[p] = now_time;
+      window_last[p] = now_time;
+      window_beats[p]++;
+    end
+    for (int h = 0; h < 2; h++) begin
+      int rank;
+      index[h] = -1;
+      if (compare(comparator_bank[p], data[64 * h +: 64], hits[h], rank)) begin
+        index[h] = match_log[p].size();
+        match_log[p].push_back('{value: data[64 * h +: 64], beat_time: now_time, half: h, rank: rank});
+      end
+    end
+  endfunction
+
+  // DRAIN COLLECTION
+  function automatic void take_readout_word(input logic [63:0] word);
+    if (drain_done) begin
+      fail($sformatf("readout word %h after the drain ended", word));
+      return;
+    end
+    if (drain_first_quarter < 0)
+      drain_first_quarter = quarter_edges;
+    drain_last_quarter = quarter_edges;
+    drain_words++;
+    if (trace_on)
+      $display("TRACE READOUT %016x", word);
+    if (drain_header_words < HEADER_DRAIN_WORDS) begin
+      drain_header[drain_port][drain_header_words] = word;
+      drain_header_words++;
+      if (drain_header_words == HEADER_DRAIN_WORDS)
+        drain_data_left = 2 * longint'(drain_header[drain_port][0][15:0]);
+    end else begin
+      drain_data[drain_port].push_back(word);
+      drain_data_left--;
+    end
+    if (drain_header_words == HEADER_DRAIN_WORDS && drain_data_left == 0) begin
+      drain_port++;
+      drain_header_words = 0;
+      if (drain_port == PORTS)
+        drain_done = 1'b1;
+    end
+  endfunction
+
+  // APB MASTER
+  // One process drives the bus for every caller, so the access sequence exists once in the compiled bench.
+  bit          apb_pending;
+  bit          apb_request_write;
+  logic [15:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  bit          apb_request_at_once;
+  bit          apb_request_noted;
+  logic [31:0] apb_response_data;
+  bit          apb_response_error;
+
+  initial begin : apb_master
+    int waited;
+    apb_pending = 1'b0;
+    forever begin
+      wait (apb_pending);
+      if (!apb_request_at_once)
+        @(negedge pclk);
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = apb_request_write;
+      apb_addr = apb_request_address;
+      apb_wdata = apb_request_data;
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      waited = 0;
+      forever begin
+        #(PCLK_PERIOD / 2.0 - 1.0);
+        if (apb_ready)
+          break;
+        waited++;
+        if (waited > APB_TIMEOUT_CYCLES) begin
+          fail($sformatf("APB access to %h never ends", apb_request_address));
+          finish_run();
+        end
+        @(negedge pclk);
+      end
+      apb_response_data = apb_rdata;
+      apb_response_error = apb_slverr;
+      if (apb_request_noted && apb_request_write && !apb_slverr)
+        register_written(apb_request_address, apb_request_data);
+      @(negedge pclk);
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      apb_pending = 1'b0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit slverr, input bit at_once = 1'b0,
+                            input bit noted = 1'b1);
+    apb_request_noted = noted;
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_at_once = at_once;
+    apb_pending = 1'b1;
+    wait (!apb_pending);
+    read_data = apb_response_data;
+    slverr = apb_response_error;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit          slverr;
+    apb_access(1'b1, address, data, unused, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB write %h: slverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit slverr;
+    apb_access(1'b0, address, '0, data, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB read %h: slverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  function automatic logic [15:0] port_address(input int p, input logic [11:0] offset);
+    return {4'(p + 1), offset};
+  endfunction
+
+  function automatic logic [15:0] comparator_address(input int p, input int c, input int word);
+    return port_address(p, 12'(32 * c + 4 * word));
+  endfunction
+
+  // Keeps the register mirror that the reference comparators and sequencer use.
+  function automatic void register_written(input logic [15:0] address, input logic [31:0] data);
+    int          target;
+    logic [11:0] offset;
+    target = int'(address[15:12]);
+    offset = {address[11:2], 2'b00};
+    if (target == 0) begin
+      if (offset == REG_CONTROL) begin
+        if (trace_on && data[0])
+          $display("TRACE ARM");
+        else if (trace_on)
+          $display("TRACE TOPCFG %03x %08x", offset, data);
+      end else begin
+        if (trace_on)
+          $display("TRACE TOPCFG %03x %08x", offset, data);
+      end
+      if (offset == REG_TRIGGER_CONTROL)
+        trigger_control = data & 32'h0000_0107;
+      for (int l = 0; l < TRIGGER_LEVELS; l++) begin
+        if (offset == REG_LEVEL_MASK_LO + 12'(16 * l))
+          level_mask_lo[l] = data;
+        if (offset == REG_LEVEL_MASK_HI + 12'(16 * l))
+          level_mask_hi[l] = data;
+        if (offset == REG_LEVEL_CONTROL + 12'(16 * l))
+          level_control[l] = data & 32'h1;
+      end
+    end else if (target <= PORTS) begin
+      int p;
+      p = target - 1;
+      if (trace_on)
+        $display("TRACE PORTCFG %0d %03x %08x", p, offset, data);
+      if (offset < 12'(32 * COMPARATORS)) begin
+        int c;
+        int word;
+        c = int'(offset) / 32;
+        word = (int'(offset) % 32) / 4;
+        case (word)
+          WORD_VALUE_LO: comparator_bank[p][c].value[31:0] = data;
+          WORD_VALUE_HI: comparator_bank[p][c].value[63:32] = data;
+          WORD_MASK_LO: comparator_bank[p][c].mask[31:0] = data;
+          WORD_MASK_HI: comparator_bank[p][c].mask[63:32] = data;
+          WORD_ADDR_LOW: comparator_bank[p][c].addr_low = data[23:0];
+          WORD_ADDR_HIGH: comparator_bank[p][c].addr_high = data[23:0];
+          WORD_CONTROL: begin
+            comparator_bank[p][c].enable = data[0];
+            comparator_bank[p][c].range_check = data[1];
+            comparator_bank[p][c].rank = data[5:4];
+          end
+          default: ;
+        endcase
+      end else if (offset == REG_POST_COUNT) begin
+        post_count[p] = data[15:0];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] comparator_word(input int p, input int c, input int word);
+    case (word)
+      WORD_VALUE_LO: return comparator_bank[p][c].value[31:0];
+      WORD_VALUE_HI: return comparator_bank[p][c].value[63:32];
+      WORD_MASK_LO: return comparator_bank[p][c].mask[31:0];
+      WORD_MASK_HI: return comparator_bank[p][c].mask[63:32];
+      WORD_ADDR_LOW: return {8'd0, comparator_bank[p][c].addr_low};
+      WORD_ADDR_HIGH: return {8'd0, comparator_bank[p][c].addr_high};
+      WORD_CONTROL: return {26'd0, comparator_bank[p][c].rank, 2'b00, comparator_bank[p][c].range_check,
+                            comparator_bank[p][c].enable};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] comparator_field_mask(input int word);
+    case (word)
+      WORD_ADDR_LOW, WORD_ADDR_HIGH: return 32'h00FF_FFFF;
+      WORD_CONTROL: return 32'h0000_0033;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // CONFIGURATION HELPERS
+  // Loop bounds held in variables keep the simulator from copying each register access many times over.
+  int port_count;
+  int comparator_count;
+  int rank_count;
+  int level_count;
+  int comparator_words;
+  int top_targets;
+  int level_words;
+
+  task automatic set_comparator(input int p, input int c, input logic [63:0] value, input logic [63:0] mask,
+                                input int rank, input bit range_check = 1'b0, input logic [23:0] low = '0,
+                                input logic [23:0] high = '0);
+    logic [15:0] address [8];
+    logic [31:0] data [8];
+    address[0] = comparator_address(p, c, WORD_CONTROL);
+    data[0] = 32'd0;
+    data[1 + WORD_VALUE_LO] = value[31:0];
+    data[1 + WORD_VALUE_HI] = value[63:32];
+    data[1 + WORD_MASK_LO] = mask[31:0];
+    data[1 + WORD_MASK_HI] = mask[63:32];
+    data[1 + WORD_ADDR_LOW] = {8'd0, low};
+    data[1 + WORD_ADDR_HIGH] = {8'd0, high};
+    data[1 + WORD_CONTROL] = {26'd0, 2'(rank), 2'b00, range_check, 1'b1};
+    for (int w = 0; w < comparator_words; w++)
+      address[1 + w] = comparator_address(p, c, w);
+    for (int i = 0; i <= comparator_words; i++)
+      write_register(address[i], data[i]);
+  endtask
+
+  task automatic clear_comparator(input int p, input int c);
+    if (comparator_bank[p][c].enable)
+      write_register(comparator_address(p, c, WORD_CONTROL), 32'd0);
+  endtask
+
+  task automatic clear_all_comparators();
+    for (int p = 0; p < port_count; p++)
+      for (int c = 0; c < comparator_count; c++)
+        clear_comparator(p, c);
+  endtask
+
+  task automatic set_post_count(input int p, input int count);
+    write_register(port_address(p, REG_POST_COUNT), 32'(count));
+  endtask
+
+  task automatic set_trigger(input int levels, input bit cross_out);
+    write_register({4'd0, REG_TRIGGER_CONTROL}, {23'd0, cross_out, 5'd0, 3'(levels)});
+  endtask
+
+  task automatic set_level(input int level, input logic [63:0] mask, input bit cross_in);
+    logic [31:0] data [3];
+    data[0] = mask[31:0];
+    data[1] = mask[63:32];
+    data[2] = {31'd0, cross_in};
+    for (int i = 0; i < level_words; i++)
+      write_register({4'd0, REG_LEVEL_MASK_LO + 12'(16 * level + 4 * i)}, data[i]);
+  endtask
+
+  function automatic logic [63:0] level_bit(input int p, input int c);
+    return 64'd1 << (16 * p + c);
+  endfunction
+
+  // An arm takes effect unless the trigger has fired and STATUS.drained is still 0. Traffic must be quiet.
+  task automatic arm();
+    logic [31:0] status;
+    read_register({4'd0, REG_STATUS}, status);
+    write_register({4'd0, REG_CONTROL}, 32'd1);
+    if (!status[0] || status[13]) begin
+      if (fired && !drain_done)
+        fail("arm carried out before the host has taken the whole drain");
+      clear_capture();
+    end else if (!fired) begin
+      fail($sformatf("STATUS %h shows a trigger that the reference did not fire", status));
+    end
+  endtask
+
+  task automatic force_trigger();
+    bit was_fired;
+    was_fired = fired;
+    if (!was_fired) begin
+      force_start = now_time;
+      fired = 1'b1;
+      fire_kind = FIRE_FORCE;
+      fire_cross_out = trigger_control[8];
+    end
+    write_register({4'd0, REG_CONTROL}, 32'd2);
+    if (!was_fired)
+      force_end = now_time;
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk_src);
+  endtask
+
+  task automatic wait_startup();
+    int waited;
+    waited = 0;
+    while (!(probe_changes > STARTUP_PHASE_CHANGES && readout_changes > STARTUP_PHASE_CHANGES)) begin
+      @(negedge clk_src);
+      waited++;
+      if (waited > 200) begin
+        fail("startup window never ends");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_beats_sent(input int limit = 200000);
+    int waited;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 1'b0;
+      for (int p = 0; p < port_count; p++)
+        busy |= (beat_queue[p].size() != 0) || probe_valid[p];
+      if (!busy)
+        break;
+      @(negedge clk_src);
+      waited++;
+      if (waited > limit) begin
+        fail("beats never taken");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void push_beat(input int p, input logic [127:0] data);
+    beat_queue[p].push_back('{valid: 1'b1, data: data});
+  endfunction
+
+  function automatic void push_gap(input int p, input int count = 1);
+    repeat (count)
+      beat_queue[p].push_back('{valid: 1'b0, data: '0});
+  endfunction
+
+  function automatic logic [63:0] random_on_channel(input logic [7:0] channel);
+    logic [63:0] value;
+    value = random64();
+    value[CHANNEL_LSB +: CHANNEL_BITS] = channel;
+    return value;
+  endfunction
+
+  // A value on a channel that differs from the previous one in a chosen number of low bytes.
+  function automatic logic [63:0] next_value(input logic [63:0] previous, input logic [7:0] channel, input int length);
+    logic [63:0] difference;
+    difference = '0;
+    if (length > 0) begin
+      difference = random64();
+      difference[CHANNEL_LSB +: CHANNEL_BITS] = '0;
+      for (int b = length; b < 8; b++)
+        difference[8 * b +: 8] = '0;
+      if (difference[8 * (length - 1) +: 8] == 8'd0)
+        difference[8 * (length - 1)] = 1'b1;
+    end
+    return {channel, previous[55:0] ^ difference[55:0]};
+  endfunction
+
+  // DRAIN CHECKS
+  task automatic wait_drain(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!drain_done) begin
+      @(negedge clk_src);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("drain not complete after %0d cycles (port %0d, %0d words)", limit_cycles, drain_port,
+                       drain_words));
+        finish_run();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // Reads the counters of every port, checks the whole drain against the scoreboard and returns the worst
+  // freeze latency of a match trigger.
+  task automatic check_drain(output longint latency);
+    logic [31:0] status;
+    logic [31:0] time_lo;
+    logic [31:0] time_hi;
+    longint      trigger_time;
+    longint      freeze_min;
+    longint      freeze_max;
+
+    latency = -1;
+    read_register({4'd0, REG_STATUS}, status);
+    if (!status[0] || status[11:8] != 4'hF || !status[13])
+      fail($sformatf("STATUS %h after the drain, expected triggered, all frozen and drained", status));
+    read_register({4'd0, REG_TRIGGER_TIME_LO}, time_lo);
+    read_register({4'd0, REG_TRIGGER_TIME_HI}, time_hi);
+    if (time_hi[31:16] != 16'd0)
+      fail($sformatf("TRIGGER_TIME_HI %h has bits above 15", time_hi));
+    trigger_time = longint'({time_hi[15:0], time_lo});
+
+    freeze_min = -1;
+    freeze_max = -1;
+    for (int p = 0; p < port_count; p++) begin
+      header_t     header;
+      logic [31:0] words_written;
+      logic [31:0] match_count;
+      logic [31:0] records;
+      logic [31:0] drops [RANKS];
+      logic [31:0] port_status;
+
+      read_register(port_address(p, REG_PORT_STATUS), port_status);
+      read_register(port_address(p, REG_WORDS_WRITTEN), words_written);
+      read_register(port_address(p, REG_MATCHES), match_count);
+      read_register(port_address(p, REG_RECORDS), records);
+      for (int r = 0; r < rank_count; r++)
+        read_register(port_address(p, REG_DROPS + 12'(4 * r)), drops[r]);
+      header = parse_header(drain_header[p]);
+      check_port(p, header, words_written, match_count, records, drops, port_status);
+      if (freeze_min < 0 || header.freeze_time < freeze_min)
+        freeze_min = header.freeze_time;
+      if (header.freeze_time > freeze_max)
+        freeze_max = header.freeze_time;
+    end
+
+    // TRIGGER TIMING
+    case (fire_kind)
+      FIRE_MATCH: begin
+        latency = freeze_max - fire_time;
+        if (freeze_min <= fire_time || latency > FREEZE_LATENCY_LIMIT)
+          fail($sformatf("freeze at %0d to %0d for a triggering beat at %0d, limit %0d cycles", freeze_min, freeze_max,
+                         fire_time, FREEZE_LATENCY_LIMIT));
+        if (trigger_time <= fire_time || trigger_time > freeze_min)
+          fail($sformatf("TRIGGER_TIME %0d outside the triggering beat %0d to the freeze %0d", trigger_time, fire_time,
+                         freeze_min));
+      end
+      FIRE_CROSS: begin
+        // cross_trigger_in is sampled on the edge itself, so the trigger may carry that edge's timestamp
+        if (freeze_min < fire_time || freeze_max > fire_time + CROSS_LATENCY_BOUND)
+          fail($sformatf("freeze at %0d to %0d for cross_trigger_in at %0d", freeze_min, freeze_max, fire_time));
+        if (trigger_time < fire_time || trigger_time > freeze_min)
+          fail($sformatf("TRIGGER_TIME %0d outside cross_trigger_in %0d to the freeze %0d", trigger_time, fire_time,
+                         freeze_min));
+      end
+      FIRE_FORCE: begin
+        if (trigger_time < force_start || trigger_time > force_end)
+          fail($sformatf("TRIGGER_TIME %0d outside the force write %0d to %0d", trigger_time, force_start, force_end));
+        if (freeze_min < trigger_time || freeze_max > trigger_time + FREEZE_LATENCY_LIMIT)
+          fail($sformatf("freeze at %0d to %0d for a force at %0d", freeze_min, freeze_max, trigger_time));
+      end
+      default: fail("drain without an expected trigger");
+    endcase
+
+    // CROSS TRIGGER OUT
+    // The pulse and TRIGGER_TIME come from the same firing, but their register stages are free, so two
+    // cycles either way are allowed.
+    if (fire_cross_out) begin
+      if (cross_out_pulses != 1)
+        fail($sformatf("%0d cross_trigger_out pulses, expected 1", cross_out_pulses));
+      else if (cross_out_time < trigger_time - 2 || cross_out_time > trigger_time + 2)
+        fail($sformatf("cross_trigger_out at %0d, trigger at %0d", cross_out_time, trigger_time));
+    end else if (cross_out_pulses != 0) begin
+      fail($sformatf("%0d cross_trigger_out pulses with cross_out clear", cross_out_pulses));
+    end
+    drains_checked++;
+  endtask
+
+  function automatic void check_port(input int p, input header_t header, input logic [31:0] words_written,
+                                     input logic [31:0] match_count, input logic [31:0] records,
+                                     input logic [31:0] drops [RANKS], input logic [31:0] port_status);
+    logic [127:0]  buffer [$];
+    record_t       decoded [$];
+    string         problems [$];
+    coding_stats_t decode_stats;
+    longint        total_drops;
+    int            cut;
+    int            expected_count;
+    int            start;
+    int            kept_index [$];
+    longint        missing [RANKS];
+    string         where;
+
+    where = $sformatf("port %0d", p);
+
+    // HEADER
+    if (!header.reserved_clear)
+      fail($sformatf("%s: header bits outside the fields are set", where));
+    if (header.port != p)
+      fail($sformatf("%s: header names port %0d", where, header.port));
+    expected_count = (words_written > 32'(BUFFER_WORDS)) ? BUFFER_WORDS : int'(words_written);
+    if (header.word_count != expected_count)
+      fail($sformatf("%s: header word count %0d, WORDS_WRITTEN %0d", where, header.word_count, words_written));
+    if (header.wrapped != (words_written > 32'(BUFFER_WORDS)))
+      fail($sformatf("%s: header wrapped %0d with WORDS_WRITTEN %0d", where, header.wrapped, words_written));
+    if (header.wrapped) begin
+      if (header.oldest != int'(words_written % BUFFER_WORDS))
+        fail($sformatf("%s: oldest address %0d with WORDS_WRITTEN %0d", where, header.oldest, words_written));
+      if (header.offset != (SEGMENT_WORDS - int'(words_written % SEGMENT_WORDS)) % SEGMENT_WORDS)
+        fail($sformatf("%s: first-segment offset %0d with WORDS_WRITTEN %0d", where, header.offset, words_written));
+    end else if (header.oldest != 0 || header.offset != 0) begin
+      fail($sformatf("%s: oldest %0d and offset %0d without a wrap", where, header.oldest, header.offset));
+    end
+    total_drops = 0;
+    for (int r = 0; r < rank_count; r++) begin
+      if (header.drops[r] != longint'(drops[r]))
+        fail($sformatf("%s: header drops of rank %0d are %0d, DROPS reads %0d", where, r, header.drops[r], drops[r]));
+      total_drops += longint'(drops[r]);
+    end
+    if (longint'(match_count) != longint'(records) + total_drops)
+      fail($sformatf("%s: MATCHES %0d is not RECORDS %0d plus drops %0d", where, match_count, records, total_drops));
+
+    // PORT STATUS
+    if (!port_status[0])
+      fail($sformatf("%s: PORT_STATUS %h not frozen after the drain", where, port_status));
+    if (port_status[2] != header.wrapped)
+      fail($sformatf("%s: PORT_STATUS wrapped %0d, header %0d", where, port_status[2], header.wrapped));
+    if (port_status[20:16] != 5'd0)
+      fail($sformatf("%s: word queue fill %0d after the freeze", where, port_status[20:16]));
+
+    // DECODE
+    for (int i = 0; i < drain_data[p].size(); i++) begin
+      if (i % 2 == 1)
+        buffer.push_back({drain_data[p][i], drain_data[p][i - 1]});
+    end
+    start = header.wrapped ? header.offset : 0;
+    decode_buffer(buffer, start, decoded, problems, decode_stats);
+    foreach (problems[i])
+      fail($sformatf("%s: %s", where, problems[i]));
+    decoded_totals.closings += decode_stats.closings;
+    decoded_totals.pad_exact += decode_stats.pad_exact;
+    decoded_totals.pad_short += decode_stats.pad_short;
+    decoded_totals.pad_coded += decode_stats.pad_coded;
+    decoded_totals.flush_pad += decode_stats.flush_pad;
+    decoded_totals.full_records += decode_stats.full_records;
+    decoded_totals.difference_records += decode_stats.difference_records;
+
+    // STOP CUT
+    cut = int'(match_count);
+    if (cut > match_log[p].size()) begin
+      fail($sformatf("%s: MATCHES %0d but only %0d matching transactions were sent", where, match_count,
+                     match_log[p].size()));
+      return;
+    end
+    if (p == fire_port && fire_index >= cut)
+      fail($sformatf("%s: triggering transaction %0d not counted before the stop (MATCHES %0d)", where, fire_index,
+                     match_count));
+    if (cut > 0) begin
+      longint last_time;
+      last_time = match_log[p][cut - 1].beat_time + match_log[p][cut - 1].half;
+      if (last_time > header.freeze_time + 2 * longint'(post_count[p]) + STOP_LATE)
+        fail($sformatf("%s: transaction at %0d counted, past freeze %0d plus %0d half-rate cycles", where, last_time,
+                       header.freeze_time, post_count[p]));
+    end
+    if (cut < match_log[p].size()) begin
+      longint first_time;
+      first_time = match_log[p][cut].beat_time + match_log[p][cut].half;
+      if (first_time < header.freeze_time + 2 * longint'(post_count[p]) - STOP_EARLY)
+        fail($sformatf("%s: transaction at %0d left out, before freeze %0d plus %0d half-rate cycles", where,
+                       first_time, header.freeze_time, post_count[p]));
+      if (cut > 0 && first_time - (match_log[p][cut - 1].beat_time + match_log[p][cut - 1].half) == 1)
+        stop_offsets.push_back(first_time - header.freeze_time - 2 * longint'(post_count[p]));
+    end
+
+    // ALIGNMENT WITH THE MATCHING TRANSACTIONS
+    for (int r = 0; r < rank_count; r++)
+      missing[r] = 0;
+    if (!header.wrapped) begin
+      int j;
+      j = 0;
+      for (int i = 0; i < cut; i++) begin
+        if (j < decoded.size() && decoded[j].value == match_log[p][i].value) begin
+          kept_index.push_back(i);
+          j++;
+        end else begin
+          missing[match_log[p][i].rank]++;
+        end
+      end
+      if (j != decoded.size()) begin
+        fail($sformatf("%s: record %0d (channel %0d, value %h) is not the next matching transaction", where, j,
+                       decoded[j].channel, decoded[j].value));
+        return;
+      end
+      for (int r = 0; r < rank_count; r++) begin
+        if (missing[r] != longint'(drops[r]))
+          fail($sformatf("%s: %0d matching transactions of rank %0d missing before the stop, drops say %0d", where,
+                         missing[r], r, drops[r]));
+      end
+    end else begin
+      int first;
+      first = -1;
+      if (decoded.size() > 0) begin
+        for (int k = cut - 1; k >= 0 && first < 0; k--) begin
+          if (match_log[p][k].value == decoded[0].value) begin
+            int j;
+            int tail [$];
+            j = 0;
+            for (int i = k; i < cut; i++) begin
+              if (j < decoded.size() && decoded[j].value == match_log[p][i].value) begin
+                tail.push_back(i);
+                j++;
+              end
+            end
+            if (j == decoded.size()) begin
+              first = k;
+              kept_index = tail;
+            end
+          end
+        end
+        if (first < 0) begin
+          fail($sformatf("%s: decoded records are not a run of the matching transactions", where));
+          return;
+        end
+        for (int i = first, j = 0; i < cut; i++) begin
+          if (j < kept_index.size() && kept_index[j] == i)
+            j++;
+          else
+            missing[match_log[p][i].rank]++;
+        end
+        for (int r = 0; r < rank_count; r++) begin
+          if (missing[r] > longint'(drops[r]))
+            fail($sformatf("%s: %0d transactions of rank %0d missing after the first segment, drops say %0d", where,
+                           missing[r], r, drops[r]));
+        end
+      end
+      if (total_drops == 0) begin
+        kept_index = {};
+        for (int i = 0; i < cut; i++)
+          kept_index.push_back(i);
+        if (first >= 0 && first != cut - decoded.size())
+          fail($sformatf("%s: no drops, but the records start at transaction %0d instead of %0d", where, first,
+                         cut - decoded.size()));
+      end else begin
+        kept_index = {};
+      end
+    end
+    if (longint'(records) != (header.wrapped ? longint'(records) : longint'(decoded.size())))
+      fail($sformatf("%s: RECORDS %0d, %0d records decoded", where, records, decoded.size()));
+
+    $display("CHECK port %0d: %0d words written, %0d matching of %0d sent, %0d records decoded, drops %0d %0d %0d %0d%s",
+             p, words_written, match_count, match_log[p].size(), decoded.size(), drops[0], drops[1], drops[2], drops[3],
+             header.wrapped ? ", wrapped" : "");
+
+    if (p == fire_port) begin
+      fire_record_kept = 1'b0;
+      foreach (kept_index[i])
+        if (kept_index[i] == fire_index)
+          fire_record_kept = 1'b1;
+    end
+
+    // COVERAGE OF CHANNEL SPACING AND DROPS BETWEEN RECORDS OF A CHANNEL
+    begin
+      int last_seen [256];
+      int position;
+      foreach (last_seen[c])
+        last_seen[c] = -1;
+      position = 0;
+      foreach (kept_index[i]) begin
+        logic [7:0] channel;
+        channel = match_log[p][kept_index[i]].value[CHANNEL_LSB +: CHANNEL_BITS];
+        if (last_seen[channel] >= 0) begin
+          int distance;
+          distance = i - last_seen[channel];
+          if (distance <= 3)
+            seen_same_channel[distance]++;
+          for (int k = kept_index[last_seen[channel]] + 1; k < kept_index[i]; k++) begin
+            if (match_log[p][k].value[CHANNEL_LSB +: CHANNEL_BITS] == channel) begin
+              seen_drop_between++;
+              break;
+            end
+          end
+        end
+        last_seen[channel] = i;
+      end
+    end
+
+    // EXACT BUFFER CONTENT
+    if (kept_index.size() > 0 || (!header.wrapped && cut == total_drops)) begin
+      logic [63:0]   values [$];
+      logic [127:0]  expected [$];
+      logic [127:0]  care [$];
+      coding_stats_t encode_stats;
+      int            skip;
+      foreach (kept_index[i])
+        values.push_back(match_log[p][kept_index[i]].value);
+      encode_stream(values, expected, care, encode_stats);
+      encode_totals[p].closings += encode_stats.closings;
+      encode_totals[p].pad_exact += encode_stats.pad_exact;
+      encode_totals[p].pad_short += encode_stats.pad_short;
+      encode_totals[p].pad_coded += encode_stats.pad_coded;
+      encode_totals[p].flush_pad += encode_stats.flush_pad;
+      if (longint'(expected.size()) != longint'(words_written)) begin
+        fail($sformatf("%s: WORDS_WRITTEN %0d, the accepted records fill %0d words", where, words_written,
+                       expected.size()));
+      end else begin
+        skip = expected.size() - buffer.size();
+        foreach (buffer[i]) begin
+          if (((buffer[i] ^ expected[skip + i]) & care[skip + i]) != '0) begin
+            fail($sformatf("%s: buffer word %0d is %h, expected %h", where, i, buffer[i], expected[skip + i]));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // RUN END
+  bit finish_requested;
+
+  initial begin : finisher
+    finish_requested = 1'b0;
+    wait (finish_requested);
+    if (port_rate_permille >= 0)
+      $display("FIGURE port_rate_permille %0d", port_rate_permille);
+    if (readout_rate_permille >= 0)
+      $display("FIGURE readout_rate_permille %0d", readout_rate_permille);
+    if (freeze_latency_cycles >= 0)
+      $display("FIGURE freeze_latency_cycles %0d", freeze_latency_cycles);
+    $display("FIGURE cycles %0d", total_edges);
+    $display("SUMMARY %0d drains checked, %0d errors", drains_checked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic finish_run();
+    finish_requested = 1'b1;
+    #1000;
+  endtask
+
+  initial begin : watchdog
+    longint limit_us;
+    limit_us = 4000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0d us", limit_us));
+    finish_run();
+  end
+
+
+  // APB MONITOR
+  int preset_edges;
+
+  initial
+    preset_edges = 0;
+
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      preset_edges++;
+      if (preset_edges >= 2 && apb_ready)
+        fail("apb_ready while presetn is low");
+    end else begin
+      preset_edges = 0;
+    end
+  end
+
+  // RESETS
+  // minimum reset lengths
+  function automatic real core_reset_minimum();
+    return (16.0 * clk_period > 4.0 * PCLK_PERIOD) ? 16.0 * clk_period : 4.0 * PCLK_PERIOD;
+  endfunction
+
+  function automatic real preset_minimum();
+    return (4.0 * clk_period > 4.0 * PCLK_PERIOD) ? 4.0 * clk_period : 4.0 * PCLK_PERIOD;
+  endfunction
+
+  // A first pulse from the start state and a release of six clk_src edges make every reset net fall once
+  // more from a defined value, whatever state the simulation started in. Nothing is judged before the second.
+  task automatic prime_resets();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(20 * clk_period);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (6)
+      @(posedge clk_src);
+    #(0.3 * clk_period);
+  endtask
+
+  task automatic power_on_reset(input bit minimum = 1'b0);
+    prime_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    judging = 1'b1;
+    if (minimum) begin
+      fork
+        begin
+          #(preset_minimum());
+          presetn = 1'b1;
+        end
+        begin
+          #(core_reset_minimum());
+          rst_n = 1'b1;
+        end
+      join
+    end else begin
+      #(20 * clk_period);
+      presetn = 1'b1;
+      rst_n = 1'b1;
+    end
+    wait_startup();
+  endtask
+
+  task automatic core_reset_pulse(input real length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic preset_pulse(input real length);
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+  endtask
+
+  // COMMON CAPTURE STEPS
+
+  // One process waits for and checks every drain, for the same reason as the APB master.
+  bit drain_check_pending;
+  int drain_check_limit;
+
+  initial begin : drain_checker
+    longint latency;
+    drain_check_pending = 1'b0;
+    forever begin
+      wait (drain_check_pending);
+      wait_drain(drain_check_limit);
+      if (report_figures && host_ready_percent >= 100) begin
+        longint rate;
+        rate = drain_words * 1000 / (drain_last_quarter - drain_first_quarter + 1);
+        if (readout_rate_permille < 0 || rate < readout_rate_permille)
+          readout_rate_permille = rate;
+      end
+      check_drain(latency);
+      if (report_figures && latency >= 0 && latency > freeze_latency_cycles)
+        freeze_latency_cycles = latency;
+      drain_check_pending = 1'b0;
+    end
+  end
+
+  task automatic drain_and_check(input int limit_cycles = 40000);
+    drain_check_limit = limit_cycles;
+    drain_check_pending = 1'b1;
+    wait (!drain_check_pending);
+  endtask
+
+  task automatic check_status(input logic [31:0] expected, input logic [31:0] mask, input string when);
+    logic [31:0] status;
+    read_register({4'd0, REG_STATUS}, status);
+    if ((status & mask) != (expected & mask))
+      fail($sformatf("STATUS %h %s, expected %h under mask %h", status, when, expected, mask));
+  endtask
+
+  task automatic check_level(input string when);
+    check_status({26'd0, 2'(reference_level), 4'd0}, 32'h0000_0031,
+                 $sformatf("%s (reference level %0d, fired %0d)", when, reference_level, fired));
+  endtask
+
+  task automatic check_timestamp();
+    longint      time_before;
+    longint      time_after;
+    logic [31:0] low;
+    logic [31:0] high;
+    time_before = now_time;
+    read_register({4'd0, REG_TIMESTAMP_LO}, low);
+    time_after = now_time;
+    if (longint'(low) < time_before || longint'(low) > time_after)
+      fail($sformatf("TIMESTAMP_LO %0d outside the access, %0d to %0d", low, time_before, time_after));
+    read_register({4'd0, REG_TIMESTAMP_HI}, high);
+    if (high != {16'd0, time_before[47:32]})
+      fail($sformatf("TIMESTAMP_HI %h after TIMESTAMP_LO", high));
+  endtask
+
+  function automatic logic [63:0] with_address(input logic [63:0] value, input logic [23:0] address);
+    return {value[63:56], address, value[31:0]};
+  endfunction
+
+  // Values on a few channels that differ from the last one of their channel in a few low bytes.
+  logic [63:0] channel_value [256];
+
+  function automatic logic [63:0] small_step(input logic [7:0] channel, input int longest);
+    channel_value[channel] = next_value(channel_value[channel], channel, random_below(longest + 1));
+    return channel_value[channel];
+  endfunction
+
+  task automatic open_window();
+    foreach (window_beats[p]) begin
+      window_beats[p] = 0;
+      window_first[p] = 0;
+      window_last[p] = 0;
+    end
+    window_open = 1'b1;
+  endtask
+
+  task automatic close_window();
+    window_open = 1'b0;
+    for (int p = 0; p < port_count; p++) begin
+      longint rate;
+      if (window_beats[p] == 0) begin
+        fail($sformatf("port %0d took no beat in the sustained window", p));
+        continue;
+      end
+      rate = 2 * window_beats[p] * 1000 / (window_last[p] - window_first[p] + 2);
+      if (port_rate_permille < 0 || rate < port_rate_permille)
+        port_rate_permille = rate;
+    end
+  endtask
+
+  function automatic longint header_drops(input int p, input int r);
+    header_t header;
+    header = parse_header(drain_header[p]);
+    return header.drops[r];
+  endfunction
+
+  // TESTS
+  initial begin : main
+    port_count = PORTS;
+    comparator_count = COMPARATORS;
+    rank_count = RANKS;
+    level_count = TRIGGER_LEVELS;
+    comparator_words = 7;
+    top_targets = 16;
+    level_words = 3;
+    $timeformat(-9, 1, " ns", 0);
+    report_figures = 1'b0;
+    foreach (channel_value[c])
+      channel_value[c] = {8'(c), 56'd0};
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == '0)
+      random_state = 64'd1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    $display("RUN test=%s seed=%0d clk_src %0.4f ns pclk %0.1f ns", test_name, seed, clk_period, PCLK_PERIOD);
+    case (test_name)
+      "workload": run_workload();
+      "channels": run_channels();
+      "wrap": run_wrap();
+      "trigger": run_trigger();
+      "sequencer": run_sequencer();
+      "resets": run_resets();
+      "phase": run_phase();
+      "registers": run_registers();
+      "model_check": run_model_check();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WORKLOAD
+  localparam logic [63:0] WORKLOAD_TRIGGER = 64'h2A12_3456_C0DE_F00D;
+  localparam logic [63:0] WORKLOAD_DROPPED_TRIGGER = 64'h9B_FFFFF0_0BAD_CAFE;
+
+  task automatic workload_traffic(input int beats, input int trigger_beat, input int trigger_port,
+                                  input logic [63:0] trigger_value, input int trigger_half);
+    for (int b = 0; b < beats; b++) begin
+      logic [63:0] first;
+      logic [63:0] second;
+      logic [127:0] data [PORTS];
+      data[0] = random128();
+      data[1] = random128();
+      first = small_step(8'h20 + 8'(random_below(8)), 3);
+      second = small_step(8'h20 + 8'(random_below(8)), 3);
+      first[55] = 1'b0;
+      second[55] = 1'b0;
+      channel_value[first[63:56]] = first;
+      channel_value[second[63:56]] = second;
+      data[2] = {second, first};
+      data[3] = random128();
+      if (b == trigger_beat)
+        data[trigger_port][64 * trigger_half +: 64] = trigger_value;
+      for (int p = 0; p < port_count; p++)
+        push_beat(p, data[p]);
+    end
+  endtask
+
+  task automatic run_workload();
+    report_figures = 1'b1;
+    power_on_reset();
+    host_ready_percent = 100;
+
+    // port 0 takes every transaction at the top rank
+    set_comparator(0, 0, '0, '0, 3);
+    // port 1 ranks by channel bits 57:56
+    for (int r = 0; r < rank_count; r++)
+      set_comparator(1, r, 64'(r) << 56, 64'h0300_0000_0000_0000, r);
+    // port 2 carries short records and the trigger
+    set_comparator(2, 0, '0, '0, 1, 1'b1, 24'h000000, 24'h7FFFFF);
+    set_comparator(2, 15, WORKLOAD_TRIGGER, '1, 2);
+    // port 3 mostly at the top rank, so every rank level is reached
+    set_comparator(3, 0, '0, '0, 3, 1'b1, 24'h000000, 24'hE66665);
+    set_comparator(3, 1, '0, '0, 2, 1'b1, 24'hE66666, 24'hF0A3D6);
+    set_comparator(3, 2, '0, '0, 1, 1'b1, 24'hF0A3D7, 24'hFAE146);
+    set_comparator(3, 3, '0, '0, 0, 1'b1, 24'hFAE147, 24'hFFFFFF);
+    set_comparator(3, 15, WORKLOAD_DROPPED_TRIGGER, '1, 0);
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 16);
+    set_level(0, level_bit(2, 15), 1'b0);
+    set_trigger(1, 1'b1);
+
+    // first capture: trigger on port 2 near the end of a long sustained window
+    open_window();
+    workload_traffic(420, 380, 2, WORKLOAD_TRIGGER, 0);
+    begin
+      logic [31:0] status;
+      wait_cycles(500);
+      read_register(port_address(0, REG_PORT_STATUS), status);
+      if (status[20:16] < 5'(DROP_LEVEL_1))
+        note($sformatf("port 0 word queue fill %0d under full load", status[20:16]));
+    end
+    wait_beats_sent();
+    close_window();
+    drain_and_check();
+    if (header_drops(0, 3) == 0)
+      fail("port 0 dropped nothing at the top rank under a load of 77-bit records");
+    for (int r = 0; r < rank_count; r++) begin
+      if (header_drops(3, r) == 0)
+        fail($sformatf("port 3 dropped nothing of rank %0d", r));
+    end
+    if (header_drops(1, 0) == 0)
+      fail("port 1 dropped nothing of rank 0");
+
+    // second capture: a rank 0 trigger on port 3, second half of its beat, with no post-trigger count
+    wait_cycles(20);
+    arm();
+    check_status(32'd0, 32'h0000_0F31, "after the arm");
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 0);
+    set_level(0, level_bit(3, 15), 1'b0);
+    open_window();
+    workload_traffic(260, 200, 3, WORKLOAD_DROPPED_TRIGGER, 1);
+    wait_beats_sent();
+    close_window();
+    drain_and_check();
+    if (fire_record_kept)
+      note("the rank 0 trigger record was kept, so a dropped trigger was not shown");
+  endtask
+
+  // CHANNELS
+  task automatic channel_pattern(input int p, input int count, input logic [7:0] channels [$], input int longest,
+                                 input int gap_percent);
+    logic [7:0] history [$];
+    logic [63:0] values [$];
+    history = {channels[0]};
+    for (int i = 0; i < count; i++) begin
+      logic [7:0] channel;
+      int         pick;
+      pick = random_below(100);
+      if (pick < 25 || history.size() < 3)
+        channel = history[history.size() - 1];
+      else if (pick < 50)
+        channel = history[history.size() - 2];
+      else if (pick < 70)
+        channel = history[history.size() - 3];
+      else
+        channel = channels[random_below(channels.size())];
+      history.push_back(channel);
+      values.push_back(small_step(channel, longest));
+    end
+    for (int i = 0; i + 1 < values.size(); i += 2) begin
+      push_beat(p, {values[i + 1], values[i]});
+      if (random_below(100) < gap_percent)
+        push_gap(p, 1 + random_below(2));
+    end
+  endtask
+
+  task automatic run_channels();
+    logic [7:0] set_a [$];
+    logic [7:0] set_b [$];
+    logic [7:0] set_c [$];
+    power_on_reset();
+    host_ready_percent = 60;
+    set_comparator(0, 0, '0, '0, 3);
+    set_comparator(1, 0, '0, '0, 3, 1'b1, 24'h000000, 24'h7FFFFF);
+    set_comparator(1, 1, '0, '0, 0, 1'b1, 24'h800000, 24'hFFFFFF);
+    set_comparator(2, 0, '0, '0, 2);
+    set_comparator(3, 0, '0, '0, 1);
+
+    set_a = {8'd5, 8'd9, 8'd17, 8'd0, 8'd200};
+    set_b = {8'd5, 8'd9, 8'd33};
+    set_c = {8'd0, 8'd1};
+    channel_pattern(0, 600, set_a, 7, 20);
+    channel_pattern(2, 600, set_b, 7, 0);
+    channel_pattern(3, 600, set_c, 2, 0);
+
+    // a channel whose rank 0 records are dropped between its rank 3 ones under a full queue
+    for (int b = 0; b < 300; b++) begin
+      logic [63:0] noise;
+      logic [63:0] tracked;
+      noise = random64();
+      noise[63:56] = 8'd100 + 8'(random_below(150));
+      noise[55] = 1'b0;
+      tracked = small_step(8'd7, 7);
+      tracked[55] = b[0];
+      channel_value[7] = tracked;
+      push_beat(1, {tracked, noise});
+    end
+
+    wait_beats_sent();
+    wait_cycles(60);
+    force_trigger();
+    drain_and_check();
+    for (int distance = 1; distance <= 3; distance++) begin
+      if (seen_same_channel[distance] == 0)
+        fail($sformatf("no records of one channel %0d apart were checked", distance));
+    end
+    if (seen_drop_between == 0)
+      fail("no dropped transaction between two records of its channel was checked");
+  endtask
+
+  // WRAP
+  localparam logic [63:0] WRAP_TRIGGER = 64'h3C00_0001_5EED_0001;
+
+  // Plans transactions whose records end segments at chosen bit counts, as the encoder will see them when
+  // nothing is dropped: exactly full, a 76-bit pad, a 3-bit pad, a pad of the code alone, and a free end.
+  // A channel that a segment has not seen yet gives a full 77-bit record, so a fresh one ends each plan.
+  function automatic void plan_segments(input int words_target, output logic [63:0] values [$]);
+    int          used;
+    longint      total_bits;
+    int          segment;
+    bit          planned;
+    bit          seen [256];
+    logic [63:0] previous [256];
+    logic [7:0]  channels [6];
+
+    values = {};
+    used = 0;
+    total_bits = 0;
+    segment = 0;
+    planned = 1'b0;
+    foreach (seen[c])
+      seen[c] = 1'b0;
+    foreach (channels[i])
+      channels[i] = 8'(i + 1);
+
+    while (total_bits < longint'(words_target) * WORD_BITS) begin
+      int target;
+      if (used > SEGMENT_CLOSE_BITS) begin
+        total_bits = ((total_bits + WORD_BITS - 1) / WORD_BITS) * WORD_BITS;
+        used = 0;
+        segment++;
+        planned = 1'b0;
+        foreach (seen[c])
+          seen[c] = 1'b0;
+      end
+      // the last record of a plan starts at or below the close limit, so the targets before it are lower
+      case (segment % 5)
+        0: target = SEGMENT_CLOSE_BITS;
+        1: target = SEGMENT_CLOSE_BITS - HEADER_BITS + 1;
+        2: target = SEGMENT_BITS - 3 - RECORD_MAX_BITS;
+        3: target = SEGMENT_BITS - 4 - RECORD_MAX_BITS;
+        default: target = -1;
+      endcase
+
+      if (target > 0 && !planned && used >= target - 1200) begin
+        int distance;
+        int count;
+        int spare;
+        logic [7:0] known [$];
+        foreach (channels[i])
+          if (seen[channels[i]])
+            known.push_back(channels[i]);
+        distance = target - used;
+        count = (5 * distance) % 8;
+        if (count == 0)
+          count = 8;
+        while (69 * count < distance)
+          count += 8;
+        spare = (distance - HEADER_BITS * count) / 8;
+        for (int i = 0; i < count; i++) begin
+          int length;
+          logic [7:0] channel;
+          length = spare / (count - i);
+          if (length > 7)
+            length = 7;
+          if (spare - length > 7 * (count - i - 1))
+            length = spare - 7 * (count - i - 1);
+          spare -= length;
+          channel = known[random_below(known.size())];
+          previous[channel] = next_value(previous[channel], channel, length);
+          values.push_back(previous[channel]);
+          used += record_bits(length);
+          total_bits += record_bits(length);
+        end
+        if (segment % 5 == 1) begin
+          logic [7:0] channel;
+          channel = known[random_below(known.size())];
+          values.push_back(previous[channel]);
+          used += HEADER_BITS;
+          total_bits += HEADER_BITS;
+        end else begin
+          logic [7:0] fresh;
+          fresh = 8'd100 + 8'(segment % 100);
+          previous[fresh] = random_on_channel(fresh);
+          values.push_back(previous[fresh]);
+          seen[fresh] = 1'b1;
+          used += RECORD_MAX_BITS;
+          total_bits += RECORD_MAX_BITS;
+        end
+        planned = 1'b1;
+        continue;
+      end
+
+      begin
+        logic [7:0] channel;
+        int         length;
+        channel = channels[random_below(6)];
+        if (!seen[channel]) begin
+          previous[channel] = random_on_channel(channel);
+          seen[channel] = 1'b1;
+          length = 8;
+        end else begin
+          length = random_below(8);
+          previous[channel] = next_value(previous[channel], channel, length);
+        end
+        values.push_back(previous[channel]);
+        used += record_bits(length);
+        total_bits += record_bits(length);
+      end
+    end
+  endfunction
+
+  task automatic push_values(input int p, input logic [63:0] values [$], input int gap_every);
+    for (int i = 0; i + 1 < values.size(); i += 2) begin
+      push_beat(p, {values[i + 1], values[i]});
+      if (gap_every > 0 && (i / 2) % gap_every == gap_every - 1)
+        push_gap(p);
+    end
+  endtask
+
+  task automatic run_wrap();
+    logic [63:0] planned [$];
+    logic [63:0] loose [$];
+    logic [7:0]  loose_channels [$];
+    logic [31:0] words;
+    power_on_reset();
+    host_ready_percent = 80;
+    set_comparator(0, 0, '0, '0, 3);
+    set_comparator(1, 0, '0, '0, 2);
+    set_comparator(3, 0, WRAP_TRIGGER, '1, 1);
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 8);
+    set_level(0, level_bit(3, 0), 1'b0);
+    set_trigger(1, 1'b0);
+
+    plan_segments(1700, planned);
+    push_values(0, planned, 3);
+    for (int i = 0; i < top_targets; i++)
+      loose_channels.push_back(8'(16 * i + 3));
+    for (int i = 0; i < 3600; i++)
+      loose.push_back(small_step(loose_channels[random_below(16)], 7));
+    push_values(1, loose, 2);
+
+    // the trigger follows the last planned beat
+    while (beat_queue[0].size() > 0 || beat_queue[1].size() > 0)
+      wait_cycles(16);
+    read_register(port_address(0, REG_WORDS_WRITTEN), words);
+    if (words <= 3 * BUFFER_WORDS)
+      fail($sformatf("port 0 wrote %0d words, fewer than three buffer wraps", words));
+    push_beat(3, {random64(), WRAP_TRIGGER});
+    wait_beats_sent();
+    drain_and_check(40000);
+    if (!parse_header(drain_header[0]).wrapped || !parse_header(drain_header[1]).wrapped)
+      fail("ports 0 and 1 did not wrap");
+    if (encode_totals[0].pad_exact == 0 || encode_totals[0].pad_short == 0 || encode_totals[0].pad_coded == 0)
+      fail($sformatf("port 0 segment ends not all reached: %0d full, %0d short pads, %0d coded pads",
+                     encode_totals[0].pad_exact, encode_totals[0].pad_short, encode_totals[0].pad_coded));
+    if (decoded_totals.closings < 4)
+      fail($sformatf("only %0d segment closings decoded", decoded_totals.closings));
+  endtask
+
+  // TRIGGER
+  localparam logic [63:0] SPARSE_VALUE = 64'h4400_1234_0000_0042;
+  localparam logic [63:0] DENSE_TRIGGER = 64'h1100_0000_7777_0001;
+
+  // Short records on one port, two per beat, with a value that every comparator bank recognises.
+  task automatic dense_traffic(input int p, input int beats, input int trigger_beat = -1,
+                               input logic [63:0] trigger_value = '0);
+    for (int b = 0; b < beats; b++) begin
+      logic [63:0] first;
+      logic [63:0] second;
+      first = small_step(8'(8 * p + 1 + random_below(2)), 1);
+      second = small_step(8'(8 * p + 1 + random_below(2)), 1);
+      if (b == trigger_beat)
+        first = trigger_value;
+      push_beat(p, {second, first});
+    end
+  endtask
+
+  task automatic check_stop_offsets();
+    longint low;
+    longint high;
+    if (stop_offsets.size() < 2) begin
+      fail($sformatf("only %0d stops measured on dense traffic", stop_offsets.size()));
+      return;
+    end
+    low = stop_offsets[0];
+    high = stop_offsets[0];
+    foreach (stop_offsets[i]) begin
+      if (stop_offsets[i] < low)
+        low = stop_offsets[i];
+      if (stop_offsets[i] > high)
+        high = stop_offsets[i];
+    end
+    // the freeze may land on either edge of a half-rate cycle, so two cycles of spread are allowed
+    if (high - low > 2)
+      fail($sformatf("stop after the post-trigger count varies by %0d cycles over %0d captures", high - low,
+                     stop_offsets.size()));
+    note($sformatf("first transaction left out at freeze plus twice POST_COUNT plus %0d to %0d cycles", low, high));
+  endtask
+
+  task automatic run_trigger();
+    power_on_reset();
+    host_ready_percent = 100;
+
+    // SPARSE MATCH WITH NO POST-TRIGGER COUNT
+    set_comparator(1, 0, SPARSE_VALUE, '1, 2);
+    set_level(0, level_bit(1, 0), 1'b0);
+    set_trigger(1, 1'b1);
+    for (int b = 0; b < 20; b++)
+      push_beat(0, random128());
+    push_gap(1, 10);
+    push_beat(1, {SPARSE_VALUE, random64()});
+    wait_beats_sent();
+    drain_and_check();
+    if (drain_header[1][0][15:0] != 16'd1)
+      fail($sformatf("sparse port drained %0d words, expected 1", drain_header[1][0][15:0]));
+    for (int p = 0; p < port_count; p++) begin
+      if (p != 1 && drain_header[p][0][15:0] != 16'd0)
+        fail($sformatf("idle port %0d drained %0d words", p, drain_header[p][0][15:0]));
+    end
+
+    // LONG POST-TRIGGER COUNT, CROSS TRIGGER IN
+    wait_cycles(10);
+    arm();
+    clear_comparator(1, 0);
+    set_comparator(0, 0, '0, '0, 1);
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, TRIGGER_LONG_POST);
+    set_level(0, '0, 1'b1);
+    set_trigger(1, 1'b0);
+    dense_traffic(0, TRIGGER_LONG_POST + 200);
+    while (beats_taken[0] < 60)
+      wait_cycles(1);
+    cross_in_cycles = 1;
+    wait_beats_sent();
+    drain_and_check();
+
+    // A POST-TRIGGER COUNT ON EACH PORT, DENSE TRAFFIC ON ALL
+    wait_cycles(10);
+    arm();
+    for (int p = 0; p < port_count; p++)
+      set_comparator(p, 0, '0, '0, 2);
+    set_comparator(2, 1, DENSE_TRIGGER, '1, 3);
+    set_post_count(0, 0);
+    set_post_count(1, 5);
+    set_post_count(2, 9);
+    set_post_count(3, 3);
+    set_level(0, level_bit(2, 1), 1'b0);
+    set_trigger(1, 1'b1);
+    for (int p = 0; p < port_count; p++)
+      dense_traffic(p, 150, (p == 2) ? 100 : -1, DENSE_TRIGGER);
+    wait_beats_sent();
+    drain_and_check();
+    check_stop_offsets();
+
+    // FORCE ONLY, TWICE
+    wait_cycles(10);
+    arm();
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 0);
+    set_trigger(0, 1'b1);
+    dense_traffic(2, 40, 20, DENSE_TRIGGER);
+    wait_beats_sent();
+    wait_cycles(40);
+    check_status(32'd0, 32'h1, "after a level 0 match with levels 0");
+    force_trigger();
+    wait_cycles(30);
+    force_trigger();
+    drain_and_check();
+
+    // THE FULL COUNT ON ONE PORT, CUT SHORT BY A CORE RESET
+    // Port 3 must still be counting long after the low twelve bits of its count have run out.
+    wait_cycles(10);
+    arm();
+    set_post_count(3, 16'hFFFF);
+    force_trigger();
+    wait_cycles(2 * 16'h1000 + 400);
+    check_status(32'h0000_0701, 32'h0000_0F01, "with port 3 in a full post-trigger count");
+    check_register(port_address(3, REG_PORT_STATUS), 32'h0000_0002, 32'h0000_0003);
+    core_reset_pulse(core_reset_minimum());
+    wait_startup();
+    check_status(32'd0, 32'h0000_3F31, "after the core reset");
+  endtask
+
+  // SEQUENCER
+  task automatic sequence_event(input int p, input logic [63:0] value);
+    push_beat(p, random_below(2) ? {value, random64() | 64'h1} : {random64() | 64'h1, value});
+    wait_beats_sent();
+    wait_cycles(30);
+  endtask
+
+  task automatic run_sequencer();
+    logic [63:0] other;
+    power_on_reset();
+    host_ready_percent = 100;
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 2);
+
+    // a level cleared by an arm before anything was captured
+    set_comparator(1, 2, 64'h0101_0101_0101_0101, '1, 1);
+    set_level(0, '0, 1'b1);
+    set_level(1, level_bit(1, 2), 1'b0);
+    set_trigger(2, 1'b1);
+    cross_in_cycles = 1;
+    wait_cycles(30);
+    check_level("after one cross_trigger_in cycle");
+    arm();
+    check_level("after an arm at level 1");
+
+    // one level at most for a transaction that every level waits for, even on two ports at once
+    set_comparator(0, 3, 64'h5A5A_0000_0000_0001, '1, 1);
+    set_comparator(1, 3, 64'h5A5A_0000_0000_0001, '1, 1);
+    for (int l = 0; l < level_count; l++)
+      set_level(l, level_bit(0, 3) | level_bit(1, 3), 1'b0);
+    set_trigger(4, 1'b1);
+    push_beat(0, {random64() | 64'h1, 64'h5A5A_0000_0000_0001});
+    push_beat(1, {random64() | 64'h1, 64'h5A5A_0000_0000_0001});
+    wait_beats_sent();
+    wait_cycles(30);
+    check_level("after one transaction on two ports");
+    sequence_event(0, 64'h5A5A_0000_0000_0001);
+    check_level("after the second step");
+    sequence_event(1, 64'h5A5A_0000_0000_0001);
+    check_level("after the third step");
+    sequence_event(0, 64'h5A5A_0000_0000_0001);
+    drain_and_check();
+
+    // three levels on random comparators, events out of order first
+    for (int round = 0; round < 2; round++) begin
+      int          port_of [3];
+      int          comparator_of [3];
+      logic [63:0] value_of [3];
+      wait_cycles(10);
+      arm();
+      clear_all_comparators();
+      for (int l = 0; l < 3; l++) begin
+        port_of[l] = random_below(PORTS);
+        comparator_of[l] = 4 + 4 * l + random_below(4);
+        value_of[l] = random64();
+        value_of[l][0] = 1'b0;
+        set_comparator(port_of[l], comparator_of[l], value_of[l], '1, random_below(RANKS));
+        set_level(l, level_bit(port_of[l], comparator_of[l]), 1'b0);
+      end
+      set_level(3, '0, 1'b0);
+      set_trigger(3, round[0]);
+      sequence_event(port_of[1], value_of[1]);
+      sequence_event(port_of[2], value_of[2]);
+      check_level("after events of later levels");
+      sequence_event(port_of[0], value_of[0]);
+      check_level("after the level 0 event");
+      cross_in_cycles = 2;
+      wait_cycles(30);
+      sequence_event(port_of[2], value_of[2]);
+      sequence_event(port_of[0], value_of[0]);
+      check_level("after events of other levels");
+      sequence_event(port_of[1], value_of[1]);
+      check_level("after the level 1 event");
+      sequence_event(port_of[2], value_of[2]);
+      drain_and_check();
+    end
+  endtask
+
+  // RESETS
+  task automatic small_capture(input int matching_port);
+    clear_all_comparators();
+    set_comparator(matching_port, 0, '0, '0, 2);
+    for (int p = 0; p < port_count; p++)
+      dense_traffic(p, 12);
+    wait_beats_sent();
+    wait_cycles(20);
+    force_trigger();
+    drain_and_check();
+    wait_cycles(10);
+    arm();
+  endtask
+
+  // Starts an access and asserts a reset at the falling pclk edge that starts its cycle number cut, unless it
+  // ended before. Returns whether the reset came while the access was under way.
+  task automatic access_with_reset(input bit core, input bit write, input logic [15:0] address,
+                                   input logic [31:0] data, input int cut, output bit interrupted,
+                                   output bit slverr);
+    int cycle;
+    bit done;
+    interrupted = 1'b0;
+    slverr = 1'b0;
+    done = 1'b0;
+    @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = data;
+    cycle = 0;
+    while (!done) begin
+      // a response already on the bus is not an access under way
+      if (apb_enable && apb_ready) begin
+        slverr = apb_slverr;
+        break;
+      end
+      if (cycle == cut) begin
+        interrupted = 1'b1;
+        if (core) begin
+          rst_n = 1'b0;
+        end else begin
+          presetn = 1'b0;
+          apb_sel = 1'b0;
+          apb_enable = 1'b0;
+          break;
+        end
+      end
+      if (cycle >= 1)
+        apb_enable = 1'b1;
+      #(PCLK_PERIOD / 2.0 - 1.0);
+      if (apb_enable && apb_ready) begin
+        slverr = apb_slverr;
+        done = 1'b1;
+      end
+      @(negedge pclk);
+      cycle++;
+      if (cycle > APB_TIMEOUT_CYCLES) begin
+        fail($sformatf("APB access to %h never ends", address));
+        finish_run();
+      end
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // The first access after a reset release, with apb_sel set before the next pclk edge.
+  task automatic first_access_write(input logic [15:0] address, input logic [31:0] data, output bit slverr);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, slverr, 1'b1);
+  endtask
+
+  task automatic run_resets();
+    bit          slverr;
+    bit          interrupted;
+    logic [31:0] data;
+    int          length;
+
+    // BOTH RESETS AT THEIR MINIMUM, FROM THE START STATE
+    prime_resets();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    judging = 1'b1;
+    fork
+      begin
+        #(preset_minimum());
+        presetn = 1'b1;
+        // the core is still in reset
+        first_access_write({4'd0, REG_TRIGGER_CONTROL}, 32'h0000_0102, slverr);
+        if (!slverr)
+          fail("access started while the core was in reset ended without apb_slverr");
+      end
+      begin
+        #(core_reset_minimum());
+        rst_n = 1'b1;
+      end
+    join
+    wait_startup();
+    check_register({4'd0, REG_TRIGGER_CONTROL}, 32'd0);
+    check_register({4'd0, REG_TIMESTAMP_HI}, 32'd0);
+    check_timestamp();
+    host_ready_percent = 100;
+    small_capture(0);
+
+    // CORE RESET ALONE IN MID-TRAFFIC, FIRST ACCESS RIGHT AFTER ITS RELEASE
+    set_comparator(1, 0, '0, '0, 3);
+    set_trigger(1, 1'b0);
+    dense_traffic(1, 200);
+    wait_cycles(100);
+    @(negedge pclk);
+    #3.0;
+    core_reset_pulse(core_reset_minimum());
+    first_access_write({4'd0, REG_TRIGGER_CONTROL}, 32'h0000_0104, slverr);
+    wait_startup();
+    check_register({4'd0, REG_TRIGGER_CONTROL}, slverr ? 32'd0 : 32'h0000_0104);
+    check_register(comparator_address(1, 0, WORD_CONTROL), 32'd0);
+    check_register(port_address(1, REG_MATCHES), 32'd0);
+    check_timestamp();
+    set_trigger(0, 1'b0);
+    small_capture(2);
+
+    // PRESET ALONE IN MID-TRAFFIC AND DURING WRITES
+    set_comparator(3, 0, '0, '0, 1);
+    dense_traffic(3, 1500);
+    wait_cycles(40);
+    @(negedge pclk);
+    preset_pulse(preset_minimum());
+    begin
+      logic [31:0] id;
+      bit          error;
+      apb_access(1'b0, {4'd0, REG_ID}, '0, id, error, 1'b1);
+      if (error || id != ID_VALUE)
+        fail($sformatf("first access after presetn: ID %h, slverr %0d", id, error));
+    end
+    for (int cut = 0; cut < 12; cut++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] marker;
+      old_value = comparator_bank[2][9].value[31:0];
+      new_value = random64();
+      marker = random64();
+      access_with_reset(1'b0, 1'b1, comparator_address(2, 9, WORD_VALUE_LO), new_value, cut, interrupted, slverr);
+      if (!interrupted) begin
+        register_written(comparator_address(2, 9, WORD_VALUE_LO), new_value);
+        break;
+      end
+      #(preset_minimum());
+      presetn = 1'b1;
+      first_access_write(comparator_address(2, 10, WORD_VALUE_HI), marker, slverr);
+      if (slverr)
+        fail("first write after presetn ended with apb_slverr");
+      read_register(comparator_address(2, 9, WORD_VALUE_LO), data);
+      if (data != old_value && data != new_value)
+        fail($sformatf("write cut by presetn left %h, neither %h nor %h", data, old_value, new_value));
+      comparator_bank[2][9].value[31:0] = data;
+      check_register(comparator_address(2, 10, WORD_VALUE_HI), marker);
+    end
+    wait_beats_sent();
+    force_trigger();
+    drain_and_check();
+    wait_cycles(10);
+    arm();
+
+    // CORE RESET IN EACH CYCLE OF AN ACCESS
+    for (int cut = 0; cut < 12; cut++) begin
+      access_with_reset(1'b1, 1'b1, {4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut), cut, interrupted, slverr);
+      if (!interrupted) begin
+        register_written({4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut));
+        break;
+      end
+      if (!slverr)
+        fail($sformatf("write with rst_n asserted in its cycle %0d ended without apb_slverr", cut));
+      #(core_reset_minimum());
+      rst_n = 1'b1;
+      wait_startup();
+      check_register({4'd0, REG_LEVEL_MASK_LO}, 32'd0);
+    end
+    read_register({4'd0, REG_ID}, data);
+
+    // CORE RESET BETWEEN THE TWO HALVES OF A BEAT, ON EITHER EDGE
+    for (int offset = 0; offset < 2; offset++) begin
+      longint taken;
+      set_comparator(0, 0, '0, '0, 3);
+      dense_traffic(0, 100);
+      wait_cycles(60);
+      taken = beats_taken[0];
+      while (!(hr_edge && beats_taken[0] != taken))
+        wait_cycles(1);
+      wait_cycles(offset);
+      core_reset_pulse(core_reset_minimum() + offset * 0.3 * clk_period);
+      wait_startup();
+      small_capture(1);
+    end
+
+    // CORE RESET WITH A FULL WORD QUEUE
+    for (int p = 0; p < port_count; p++)
+      set_comparator(p, 0, '0, '0, 3);
+    for (int b = 0; b < 200; b++)
+      for (int p = 0; p < port_count; p++)
+        push_beat(p, random128());
+    wait_cycles(200);
+    read_register(port_address(0, REG_PORT_STATUS), data);
+    if (data[20:16] < 5'(DROP_LEVEL_1))
+      note($sformatf("word queue fill %0d before the reset", data[20:16]));
+    #(0.37 * clk_period);
+    core_reset_pulse(core_reset_minimum());
+    wait_startup();
+    small_capture(3);
+
+    // CORE RESET DURING A DRAIN
+    set_comparator(0, 0, '0, '0, 3);
+    dense_traffic(0, 200);
+    for (int b = 0; b < 60; b++)
+      push_beat(0, random128());
+    wait_beats_sent();
+    host_ready_percent = 30;
+    force_trigger();
+    while (drain_words < 40)
+      wait_cycles(1);
+    #(0.61 * clk_period);
+    core_reset_pulse(core_reset_minimum());
+    host_ready_percent = 100;
+    wait_startup();
+    wait_cycles(200);
+    small_capture(2);
+
+    // BOTH RESETS TOGETHER AT THEIR MINIMUM IN MID-TRAFFIC
+    set_comparator(2, 0, '0, '0, 3);
+    dense_traffic(2, 200);
+    wait_cycles(80);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        #(preset_minimum());
+        presetn = 1'b1;
+        first_access_write({4'd0, REG_TRIGGER_CONTROL}, 32'h0000_0101, slverr);
+        if (!slverr)
+          fail("access started while the core was in reset ended without apb_slverr");
+      end
+      begin
+        #(core_reset_minimum());
+        rst_n = 1'b1;
+      end
+    join
+    wait_startup();
+    check_register({4'd0, REG_TRIGGER_CONTROL}, 32'd0);
+    small_capture(0);
+  endtask
+
+  // PHASE
+  // The release point moves by one clk_src edge and by a quarter of a cycle from round to round, until the new
+  // divider has started on each of the four phases of the old one.
+  task automatic run_phase();
+    bit seen [4];
+    int phases;
+    power_on_reset();
+    foreach (seen[i])
+      seen[i] = 1'b0;
+    phases = 0;
+    for (int round = 0; round <= 16; round++) begin
+      longint quarter_edge;
+      longint change_edge;
+      int     phase;
+      host_ready_percent = (round % 2 == 0) ? 100 : 45;
+      clear_all_comparators();
+      set_comparator(round % PORTS, 0, '0, '0, 1);
+      set_comparator((round + 1) % PORTS, 1, '0, '0, 2);
+      for (int p = 0; p < port_count; p++)
+        dense_traffic(p, 6 + p);
+      wait_beats_sent();
+      force_trigger();
+      drain_and_check();
+      if (round == 16 || (round >= 8 && phases == 4))
+        break;
+
+      while (!qr_edge)
+        wait_cycles(1);
+      quarter_edge = total_edges;
+      wait_cycles(round % 4);
+      #((0.1 + 0.25 * ((round / 4) % 4)) * clk_period);
+      core_reset_pulse(16.0 * clk_period + 4.0 * clk_period * (round % 3));
+      wait_startup();
+      change_edge = first_change_edge;
+      phase = int'((change_edge - quarter_edge) % 4);
+      if (!seen[phase])
+        phases++;
+      seen[phase] = 1'b1;
+      note($sformatf("reset %0d: first phase change %0d edges after the old quarter-rate edge", round,
+                     change_edge - quarter_edge));
+    end
+    foreach (seen[i]) begin
+      if (!seen[i])
+        fail($sformatf("no reset release put the divider on phase %0d of the old one", i));
+    end
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    power_on_reset();
+    host_ready_percent = 100;
+
+    // RESET VALUES
+    check_register({4'd0, REG_TIMESTAMP_HI}, 32'd0);
+    check_register({4'd0, REG_ID}, ID_VALUE);
+    check_register({4'd0, REG_CONTROL}, 32'd0);
+    check_register({4'd0, REG_STATUS}, 32'd0);
+    check_register({4'd0, REG_TRIGGER_CONTROL}, 32'd0);
+    for (int l = 0; l < level_count; l++) begin
+      check_register({4'd0, REG_LEVEL_MASK_LO + 12'(16 * l)}, 32'd0);
+      check_register({4'd0, REG_LEVEL_MASK_HI + 12'(16 * l)}, 32'd0);
+      check_register({4'd0, REG_LEVEL_CONTROL + 12'(16 * l)}, 32'd0);
+    end
+    check_register({4'd0, REG_TRIGGER_TIME_LO}, 32'd0);
+    check_register({4'd0, REG_TRIGGER_TIME_HI}, 32'd0);
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < comparator_count; c++)
+        for (int w = 0; w < comparator_words; w++)
+          check_register(comparator_address(p, c, w), 32'd0);
+      check_register(port_address(p, REG_POST_COUNT), 32'd0);
+      check_register(port_address(p, REG_PORT_STATUS), 32'd0);
+      check_register(port_address(p, REG_WORDS_WRITTEN), 32'd0);
+      check_register(port_address(p, REG_MATCHES), 32'd0);
+      check_register(port_address(p, REG_RECORDS), 32'd0);
+      for (int r = 0; r < rank_count; r++)
+        check_register(port_address(p, REG_DROPS + 12'(4 * r)), 32'd0);
+    end
+    check_timestamp();
+
+    // WRITE AND READ BACK, EVERY BIT BOTH WAYS
+    for (int pass = 0; pass < 2; pass++) begin
+      pattern = (pass == 0) ? 32'h5A3C_96E1 : ~32'h5A3C_96E1;
+      write_register({4'd0, REG_TRIGGER_CONTROL}, (pass == 0) ? 32'h0000_0003 : 32'h0000_0104);
+      for (int l = 0; l < level_count; l++) begin
+        write_register({4'd0, REG_LEVEL_MASK_LO + 12'(16 * l)}, pattern ^ 32'(l));
+        write_register({4'd0, REG_LEVEL_MASK_HI + 12'(16 * l)}, ~pattern ^ 32'(l));
+        write_register({4'd0, REG_LEVEL_CONTROL + 12'(16 * l)}, 32'(pass ^ l[0]));
+      end
+      for (int p = 0; p < port_count; p++) begin
+        for (int c = 0; c < comparator_count; c++)
+          for (int w = 0; w < comparator_words; w++)
+            write_register(comparator_address(p, c, w),
+                           ((pattern ^ 32'(c * 7 + w + 64 * p)) & comparator_field_mask(w)) & ((w == WORD_CONTROL) ? 32'h32 : '1));
+        write_register(port_address(p, REG_POST_COUNT), pattern[15:0] ^ 16'(p));
+      end
+      check_register({4'd0, REG_TRIGGER_CONTROL}, trigger_control, 32'h0000_0107);
+      for (int l = 0; l < level_count; l++) begin
+        check_register({4'd0, REG_LEVEL_MASK_LO + 12'(16 * l)}, level_mask_lo[l]);
+        check_register({4'd0, REG_LEVEL_MASK_HI + 12'(16 * l)}, level_mask_hi[l]);
+        check_register({4'd0, REG_LEVEL_CONTROL + 12'(16 * l)}, level_control[l], 32'h1);
+      end
+      for (int p = 0; p < port_count; p++) begin
+        for (int c = 0; c < comparator_count; c++)
+          for (int w = 0; w < comparator_words; w++)
+            check_register(comparator_address(p, c, w), comparator_word(p, c, w), comparator_field_mask(w));
+        check_register(port_address(p, REG_POST_COUNT), {16'd0, post_count[p]}, 32'h0000_FFFF);
+      end
+    end
+
+    // ENABLE BITS, ONE COMPARATOR AT A TIME
+    for (int p = 0; p < port_count; p++)
+      for (int c = 0; c < comparator_count; c++) begin
+        write_register(comparator_address(p, c, WORD_CONTROL), 32'h0000_0031);
+        check_register(comparator_address(p, c, WORD_CONTROL), 32'h0000_0031, 32'h33);
+        write_register(comparator_address(p, c, WORD_CONTROL), 32'd0);
+      end
+
+    // UNUSED ADDRESSES, ERROR TARGETS, IGNORED BYTE BITS, READ-ONLY WORDS
+    begin
+      logic [11:0] top_unused [$];
+      logic [11:0] port_unused [$];
+      top_unused = {12'h01C, 12'h02C, 12'h05C, 12'h070, 12'h400, 12'hFFC};
+      port_unused = {12'h01C, 12'h1FC, 12'h414, 12'h418, 12'h41C, 12'h430, 12'hFFC};
+      if (COMPARATORS < 32)
+        port_unused.push_back(12'(32 * COMPARATORS));
+      foreach (top_unused[i]) begin
+        write_register({4'd0, top_unused[i]}, 32'hFFFF_FFFF);
+        check_register({4'd0, top_unused[i]}, 32'd0);
+      end
+      for (int p = 0; p < port_count; p++)
+        foreach (port_unused[i]) begin
+          write_register(port_address(p, port_unused[i]), 32'hFFFF_FFFF);
+          check_register(port_address(p, port_unused[i]), 32'd0);
+        end
+    end
+    for (int target = PORTS + 1; target < top_targets; target++) begin
+      write_register({4'(target), REG_TRIGGER_CONTROL}, 32'h0000_0001, 1'b1);
+      write_register({4'(target), 12'h000}, 32'hFFFF_FFFF, 1'b1);
+      read_register({4'(target), REG_ID}, data, 1'b1);
+    end
+    write_register({4'd0, REG_TRIGGER_CONTROL} | 16'h2, 32'h0000_0002);
+    check_register({4'd0, REG_TRIGGER_CONTROL} | 16'h3, 32'h0000_0002, 32'h107);
+    write_register({4'd0, REG_TRIGGER_CONTROL}, 32'h0000_0000);
+    write_register({4'd0, REG_ID}, 32'd0);
+    write_register({4'd0, REG_STATUS}, 32'hFFFF_FFFF);
+    write_register({4'd0, REG_TRIGGER_TIME_LO}, 32'hFFFF_FFFF);
+    write_register({4'd0, REG_TIMESTAMP_HI}, 32'hFFFF_FFFF);
+    for (int p = 0; p < port_count; p++) begin
+      write_register(port_address(p, REG_PORT_STATUS), 32'hFFFF_FFFF);
+      write_register(port_address(p, REG_WORDS_WRITTEN), 32'hFFFF_FFFF);
+      write_register(port_address(p, REG_MATCHES), 32'hFFFF_FFFF);
+      write_register(port_address(p, REG_RECORDS), 32'hFFFF_FFFF);
+      write_register(port_address(p, REG_DROPS + 12'h8), 32'hFFFF_FFFF);
+    end
+    check_register({4'd0, REG_ID}, ID_VALUE);
+    check_register({4'd0, REG_STATUS}, 32'd0);
+    check_register({4'd0, REG_TRIGGER_TIME_LO}, 32'd0);
+    check_register({4'd0, REG_TIMESTAMP_HI}, 32'd0);
+    for (int p = 0; p < port_count; p++) begin
+      check_register(port_address(p, REG_PORT_STATUS), 32'd0);
+      check_register(port_address(p, REG_WORDS_WRITTEN), 32'd0);
+      check_register(port_address(p, REG_MATCHES), 32'd0);
+      check_register(port_address(p, REG_RECORDS), 32'd0);
+      check_register(port_address(p, REG_DROPS + 12'h8), 32'd0);
+    end
+    for (int l = 0; l < level_count; l++)
+      set_level(l, '0, 1'b0);
+    check_register(comparator_address(3, COMPARATORS - 1, WORD_VALUE_HI), comparator_word(3, COMPARATORS - 1,
+                                                                                          WORD_VALUE_HI));
+
+    // COUNTERS WHILE THEY COUNT
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 300);
+    set_comparator(0, 0, '0, '0, 1);
+    set_comparator(1, 0, '0, '0, 2);
+    set_comparator(2, 0, '0, '0, 3);
+    set_trigger(0, 1'b0);
+    dense_traffic(0, 600);
+    for (int b = 0; b < 600; b++) begin
+      push_beat(1, random128());
+      push_beat(2, random128());
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 3; i++) begin
+      longint time_before;
+      longint time_after;
+      int     low;
+      int     high;
+      time_before = now_time;
+      read_register(port_address(0, REG_MATCHES), data);
+      time_after = now_time;
+      low = 0;
+      high = 0;
+      for (int k = 0; k < match_log[0].size(); k++) begin
+        if (match_log[0][k].beat_time + STOP_EARLY < time_before)
+          low++;
+        if (match_log[0][k].beat_time <= time_after)
+          high++;
+      end
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("MATCHES %0d while counting, expected %0d to %0d", data, low, high));
+      read_register(port_address(0, REG_RECORDS), data);
+      time_after = now_time;
+      for (int k = 0; k < match_log[0].size(); k++)
+        if (match_log[0][k].beat_time <= time_after && k >= high)
+          high++;
+      if (int'(data) > high)
+        fail($sformatf("RECORDS %0d while counting, above %0d matches", data, high));
+    end
+
+    // STATUS THROUGH A LONG POST-TRIGGER COUNT AND A SLOW DRAIN
+    force_trigger();
+    wait_cycles(30);
+    check_status(32'h0000_0001, 32'h0000_3F01, "in the post-trigger count");
+    check_register(port_address(0, REG_PORT_STATUS), 32'h0000_0002, 32'h0000_0003);
+    wait_beats_sent();
+    host_ready_percent = 15;
+    while (drain_words < 30)
+      wait_cycles(1);
+    // about a thousand buffer words are still to come, more than the merge buffer holds, so drained is still 0
+    check_status(32'h0000_1F01, 32'h0000_3F01, "in the drain");
+
+    // ARM AND FORCE DURING THE DRAIN HAVE NO EFFECT
+    arm();
+    force_trigger();
+    host_ready_percent = 100;
+    drain_and_check();
+    wait_cycles(100);
+    check_status(32'h0000_2F01, 32'h0000_2F01, "after an arm during the drain");
+    check_register(port_address(0, REG_PORT_STATUS), 32'h0000_0001, 32'h0000_0001);
+    arm();
+    wait_cycles(10);
+    check_status(32'h0000_0000, 32'h0000_0F01, "after an arm once drained");
+    for (int p = 0; p < port_count; p++) begin
+      check_register(port_address(p, REG_PORT_STATUS), 32'd0, 32'h001F_0007);
+      check_register(port_address(p, REG_WORDS_WRITTEN), 32'd0);
+      check_register(port_address(p, REG_MATCHES), 32'd0);
+    end
+    check_register({4'd0, REG_CONTROL}, 32'd0);
+    check_timestamp();
+  endtask
+
+  // MODEL CHECK
+  task automatic run_model_check();
+    trace_on = 1'b1;
+    power_on_reset();
+    host_ready_percent = 100;
+    set_comparator(0, 0, '0, '0, 3);
+    set_comparator(1, 0, 64'h1000_0000_0000_0000, 64'hFF00_0000_0000_0000, 1);
+    set_comparator(1, 1, 64'h1100_0000_0000_0BEE, 64'hFF00_0000_0000_FFFF, 2);
+    set_comparator(2, 0, '0, '0, 0, 1'b1, 24'h000100, 24'h0001FF);
+    set_comparator(3, 5, 64'h0000_0000_0000_0001, 64'h0000_0000_0000_0001, 1);
+    set_level(0, level_bit(1, 1), 1'b0);
+    set_trigger(1, 1'b1);
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 0);
+    for (int b = 0; b < 60; b++) begin
+      logic [63:0] first;
+      logic [63:0] second;
+      push_beat(0, {small_step(8'(1 + random_below(3)), 3), small_step(8'(1 + random_below(3)), 3)});
+      first = random64();
+      second = random64();
+      first[63:56] = 8'h10 + 8'(random_below(2));
+      push_beat(1, {second, first});
+      first = with_address(random64(), 24'h000100 + 24'(random_below(512)));
+      push_beat(2, {random64(), first});
+      if (b % 4 == 0)
+        push_beat(3, random128());
+      else
+        push_gap(3);
+    end
+    push_beat(1, {random64(), 64'h1100_0000_1234_0BEE});
+    wait_beats_sent();
+    drain_and_check();
+    wait_cycles(10);
+    arm();
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 4);
+    for (int b = 0; b < 30; b++)
+      push_beat(0, {small_step(8'd4, 2), small_step(8'd5, 2)});
+    wait_beats_sent();
+    wait_cycles(20);
+    force_trigger();
+    drain_and_check();
+  endtask
+
+endmodule
