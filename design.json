@@ -61,7 +61,17 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=channels",
+      "+test=channels +seed=2",
+      "+test=wrap",
+      "+test=trigger",
+      "+test=sequencer",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=phase",
+      "+test=registers",
+      "+test=model_check"
     ]
   },
   "spec": "doc/interface.rst",

@@ -99,12 +99,26 @@ module apb_slave
     .q     (core_running)
   );
 
+  // CORE STATE AT THE SETUP PHASE
+  // Kept through presetn. An access whose setup phase passed while this side was still
+  // leaving presetn, or waiting for the core, is judged by the core's state in that phase.
+  logic setup_core_running;
+  logic start_core_running;
+
+  always_ff @(posedge pclk) begin
+    if (apb_sel && !apb_enable) begin
+      setup_core_running <= core_running;
+    end
+  end
+
+  assign start_core_running = apb_enable ? setup_core_running : core_running;
+
   // ADDRESS CHECK
   assign target_valid = (apb_addr[15:12] <= 4'd4);
 
   // ACCESS SEQUENCE
-  // An access starts on apb_sel alone. After presetn its setup phase may pass while the
-  // synchronizer still holds reset.
+  // An access is taken up on apb_sel alone, since after presetn its setup phase may pass
+  // while the synchronizer still holds reset.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
@@ -116,7 +130,7 @@ module apb_slave
       case (apb_state)
         APB_IDLE: begin
           if (apb_sel && !busy_seen) begin
-            if (!core_running || !target_valid) begin
+            if (!start_core_running || !target_valid) begin
               apb_state <= APB_RESPOND;
               apb_ready <= 1'b1;
               apb_slverr <= 1'b1;
