@@ -18,16 +18,22 @@ for needed in "tb/$bench.sv" rtl/tolosar_trf.sv; do
   fi
 done
 
-list=tb/$bench.f
-if [[ ! -f $list ]]; then
-  shopt -s nullglob
-  lists=(tb/*.f)
-  if (( ${#lists[@]} != 1 )); then
-    echo "run_model_check: no file list tb/$bench.f, and tb/ holds ${#lists[@]} other .f files" >&2
-    exit 2
-  fi
-  list=${lists[0]}
-fi
+# The design and bench files are those that sign-off builds, from design.json
+list=build/model/files.f
+mkdir -p build/model
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+"$python" - "$sram" > "$list" <<EOF
+import json
+import sys
+design = json.load(open("design.json"))
+print("+define+FUNCTIONAL")
+for name in design["files"] + design["bench"]["files"]:
+    print(name)
+for model in ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+              "RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+              "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]:
+    print(sys.argv[1] + "/" + model)
+EOF
 
 # SIMULATION
 mkdir -p "$(dirname "$log")"
