@@ -1,24 +1,57 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/scan.mk
+-include tools/checks.mk
+include tools/handoff.mk
+include ci.mk
 
-.PHONY: all ci images check-layout test-layout
+.PHONY: all ci images gds check-layout test-layout
 
-all: layout images check-layout
+all: layout gds images check-layout
 
 ci: check-layout test-layout
 
 # PICTURES
 # Drawn by OpenROAD from the placed DEF, since the layout's own database stays with the tool that made it.
 IMAGE_WIDTH := 1000
-images: doc/images/trf_port_placed.png doc/images/tolosar_trf_placed.png
+images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
-doc/images/tolosar_trf_placed.png: build/trf_port/trf_port.lef
-doc/images/%_placed.png: build/%/$(LAYOUT_LAST).def flow/picture.tcl flow/%.cfg.tcl
+doc/images/tolosar_trf_placed.png doc/images/tolosar_trf_routed.png: build/trf_port/trf_port.lef
+doc/images/%_placed.png: build/%/7_detail.def flow/picture.tcl flow/%.cfg.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
 		openroad -no_splash -no_init -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
 		|| { tail -20 build/$*/logs/picture.log; exit 1; }
+
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl flow/%.cfg.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
+		openroad -no_splash -no_init -exit flow/picture.tcl > build/$*/logs/picture_routed.log 2>&1 \
+		|| { tail -20 build/$*/logs/picture_routed.log; exit 1; }
+
+# GDS
+# KLayout streams each level's final DEF with the kit's cell and SRAM layouts, and the top with the
+# partition's own GDS as well.
+GDS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_LEF := $(GDS_PLATFORM)/lef/sg13g2_tech.lef $(GDS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(GDS_MACROS),$(GDS_SRAMS)/lef/$(macro).lef)
+GDS_CELLS := $(GDS_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(GDS_MACROS),$(GDS_SRAMS)/gds/$(macro).gds)
+GDS_BLOCKS_trf_port :=
+GDS_BLOCKS_tolosar_trf := trf_port
+
+gds: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.gds)
+
+define GDS_LEVEL
+build/$(1)/final.gds: build/$(1)/final.def flow/gds_merge.py \
+		$(foreach block,$(GDS_BLOCKS_$(1)),build/$(block)/$(block).lef build/$(block)/final.gds)
+	$(PYTHON_EXE) flow/gds_merge.py $$< $$@ --map $(GDS_PLATFORM)/sg13g2.map \
+		$(addprefix --lef ,$(GDS_LEF) $(foreach block,$(GDS_BLOCKS_$(1)),build/$(block)/$(block).lef)) \
+		$(addprefix --cells ,$(GDS_CELLS) $(foreach block,$(GDS_BLOCKS_$(1)),build/$(block)/final.gds)) \
+		> build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call GDS_LEVEL,$(level))))
 
 # TARGETS OF THE FLOORPLAN AND SCAN
 check-layout: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(LAYOUT_LAST).def)

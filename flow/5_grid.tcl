@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # CORE GRID
 # The TopMetal1 straps are the level's supply pins. Their offset counts from the core's edge, so it is
-# taken back to the phase that both levels share.
+# taken back to the phase that both levels share from the die's west edge.
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_offset [expr {fmod($top_strap_phase - $core_x0, $top_strap_pitch)}]
+set strap_offset [expr {fmod($top_strap_phase - $level_x - $core_x0, $top_strap_pitch)}]
 if {$strap_offset < 0} {
   set strap_offset [expr {$strap_offset + $top_strap_pitch}]
 }

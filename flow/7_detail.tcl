@@ -1,8 +1,8 @@
 source flow/load.tcl
 
 # SRAM READ REGISTERS
-# The read data leave the SRAMs late, so each register that takes an SRAM output, with any buffer that
-# placement put in front of it, moves to face the pin just outside the halo.
+# The read data leave the SRAMs late, so each register that takes an SRAM output, with any buffers or
+# inverters that placement put in front of it, moves to face the pin just outside the halo.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach cell [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"] {
   set sram [sta::sta_to_db_inst $cell]
@@ -17,10 +17,14 @@ foreach cell [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"] {
       set terms [[$driver getNet] getITerms]
       set load [expr {[lindex $terms 0] eq $driver ? [lindex $terms 1] : [lindex $terms 0]}]
       lappend path [$load getInst]
-      if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      set master_name [[[$load getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master_name]} {
+        set driver [[$load getInst] findITerm X]
+      } elseif {[string match sg13g2_inv_* $master_name]} {
+        set driver [[$load getInst] findITerm Y]
+      } else {
         break
       }
-      set driver [[$load getInst] findITerm X]
     }
     if {$path eq "" || [[lindex $path end] findITerm $scan_data_pin] eq "NULL"} {
       continue
@@ -45,12 +49,17 @@ foreach cell [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"] {
 
 # REPAIR
 # Setup is repaired here already, so that the test pins' wide nets get their buffer trees before the
-# clock trees are built around them.
+# clock trees are built around them. The test pins' budgets across the band are out of reach, so the
+# first pass stops early, and a second pass in the functional mode that sign-off times closes the
+# functional paths. It neither sizes down nor removes buffers, so that the trees stay.
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+read_sdc $mode_sdc
+repair_timing -setup -skip_size_down -skip_buffer_removal
+unset_case_analysis [get_ports $test_pins]
 
 # LEGALIZE
 detailed_placement
@@ -85,6 +94,12 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 1 -format end > $reports/7_detail_hold_summary.rpt
 report_tns -digits 3 > $reports/7_detail_tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_detail_limits.rpt
+
+# Setup once more in the functional mode, as sign-off times it
+read_sdc $mode_sdc
+report_checks -path_delay max -corner slow -group_path_count 1 -format end > $reports/7_detail_setup_func_summary.rpt
+report_tns -digits 3 > $reports/7_detail_tns_func.rpt
+unset_case_analysis [get_ports $test_pins]
 
 # CONGESTION
 # A trial global route with the routing stage's layer adjustments shows where the placement crowds wires.

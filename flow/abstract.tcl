@@ -1,8 +1,13 @@
 source flow/load.tcl
 
 # TIMING VIEW
-# One corner a session, so that each view has its own corner's delays.
-estimate_parasitics -placement
+# One corner a session, so that each view has its own corner's delays. The clocks are propagated
+# through the routed trees, and the view holds their latency.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/views_$corners.spef
+read_spef $build/views_$corners.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 write_timing_model -corner $corners $build/${design}_$corners.lib
 
 # LAYOUT VIEW

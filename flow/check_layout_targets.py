@@ -16,6 +16,7 @@ SETTINGS = [
     "keepout_band", "keepout_margin", "partition_blockage", "keepout_layers", "signal_layers",
     "utilization", "growth", "west_ports", "probe_ports", "trigger_ports", "host_ports", "clock_ports",
     "test_ports", "partition", "scan_groups", "scan_chain_in", "scan_chain_out", "sync_first_stage",
+    "probe_strip_width", "probe_buffer", "antenna_cell", "pin_layer_hor", "tracks",
 ]
 
 TOP_CHIP_LAYER = "TopMetal2"
@@ -378,7 +379,7 @@ def check_partition_pins(report, settings, design):
 
 
 def check_top_pins(report, settings, design, macros):
-    strip_x0 = band_width(settings, macros) + number(settings, "channel_width")
+    strip_x0 = number(settings, "probe_strip_width") + band_width(settings, macros) + number(settings, "channel_width")
     rules = [
         ("trigger_ports", "north", lambda box: box[0] >= strip_x0 - TOLERANCE),
         ("host_ports", "east", lambda box: True),
@@ -401,27 +402,80 @@ def check_top_pins(report, settings, design, macros):
     report.check("pin sides", not wrong, "triggers north, host and clocks east, test south of the strip"
                  if not wrong else f"{len(wrong)} pins elsewhere, such as {wrong[0]}")
 
-    # Probe pins lie on the partition pins that they feed
+
+# PROBE STRIP
+
+def signal_pins(macro):
+    return {pin: direction for pin, direction in macro.pins.items() if direction in ("INPUT", "OUTPUT")}
+
+
+def check_probe_pins(report, settings, design, macros):
+    """Each probe pin on the west edge, level with the partition pin that it serves, through one buffer in the strip."""
     partition = macros[settings["partition"]]
-    loose = []
-    probes = 0
+    strip = number(settings, "probe_strip_width")
+    layer_pitches = dict(zip(*[iter(tcl_list(settings["tracks"]))] * 2))
+    pitch = float(tcl_list(layer_pitches[settings["pin_layer_hor"]])[3])
+    drivers = connectivity(design, macros)
+    loose, probes, reach = [], 0, 0.0
     for name, pin in design.pins.items():
         if not matches(name, tcl_list(settings["probe_ports"])):
             continue
         probes += 1
-        targets = []
-        for instance, terminal in design.nets.get(pin["net"], []):
-            if instance is None or instance not in design.components:
+        cells = [(i, p) for i, p in design.nets.get(pin["net"], []) if i is not None]
+        if len(cells) != 1 or design.components.get(cells[0][0], ("",))[0] != settings["probe_buffer"]:
+            loose.append(f"{name} (no buffer of its own)")
+            continue
+        buffer, terminal = cells[0]
+        master, x, y, orient = design.components[buffer]
+        macro = macros[master]
+        pins = signal_pins(macro)
+        if pins.get(terminal) != pin["direction"] or len(pins) != 2:
+            loose.append(f"{name} (buffer the wrong way round)")
+            continue
+        other = [p for p in pins if p != terminal][0]
+        served = drivers["net_of"].get((buffer, other))
+        targets, strays = [], []
+        for instance, term in design.nets.get(served, []):
+            component = design.components.get(instance, ("",))[0]
+            if instance == buffer:
                 continue
-            master, x, y, orient = design.components[instance]
-            if master != partition.name:
-                continue
-            targets += [placed_shape(partition, b[1:], x, y, orient) for b in partition.pin_boxes.get(terminal, [])]
-        if not any(same_box(b[1:], t) for b in pin["boxes"] for t in targets) or pin_side(pin, design.die) != {"west"}:
-            loose.append(name)
-    report.check("probe pins on partition pins", probes > 0 and not loose,
-                 f"{probes} probe pins on the west edge over the pins they feed" if not loose
-                 else f"{len(loose)} of {probes} apart, such as {loose[0]}")
+            if component == partition.name:
+                _, px, py, porient = design.components[instance]
+                targets += [placed_shape(partition, b[1:], px, py, porient) for b in partition.pin_boxes.get(term, [])]
+            elif component != settings["antenna_cell"]:
+                strays.append(instance or term)
+        if len(targets) != 1 or strays:
+            loose.append(f"{name} (buffer serves {len(targets)} partition pins and {len(strays)} others)")
+            continue
+        box = placed_box(macro, x, y, orient)
+        target_y = (targets[0][1] + targets[0][3]) / 2
+        level = all(abs((b[2] + b[4]) / 2 - target_y) <= pitch + TOLERANCE for b in pin["boxes"])
+        if pin_side(pin, design.die) != {"west"} or not level:
+            loose.append(f"{name} (not on the west edge level with its partition pin)")
+        elif box[0] < design.die[0] - TOLERANCE or box[2] > strip + TOLERANCE:
+            loose.append(f"{name} (buffer outside the probe strip)")
+        reach = max(reach, abs((box[1] + box[3]) / 2 - target_y))
+    report.check("probe pins", probes > 0 and not loose,
+                 f"{probes} probe pins on the west edge, each through a buffer in the strip to the partition pin "
+                 f"level with it, buffers within {reach:.2f} um of that level" if not loose
+                 else f"{len(loose)} of {probes} wrong, such as {loose[0]}")
+
+
+def check_probe_strip(report, settings, design, macros):
+    strip = number(settings, "probe_strip_width")
+    allowed = (settings["probe_buffer"], settings["antenna_cell"], "sg13g2_fill_")
+    counts, others = defaultdict(int), []
+    for name, (master, x, y, orient) in design.components.items():
+        macro = macros.get(master)
+        if x is None or macro is None or placed_box(macro, x, y, orient)[0] >= strip - TOLERANCE:
+            continue
+        if master.startswith(allowed):
+            counts[master] += 1
+        else:
+            others.append(unescape(name))
+    report.check("probe strip", not others,
+                 f"{strip:.2f} um wide, holding " + ", ".join(f"{n} {m}" for m, n in sorted(counts.items()))
+                 + (f"; {len(others)} other cells, such as {others[0]}" if others else ""))
 
 
 def pin_edge(macro):
@@ -505,7 +559,7 @@ def check_outline(report, settings, design, macros, level_is_partition):
     misplaced = [n for y, n, x, o in bands if n not in origins or o != "N" or
                  not same_box((x, y), [float(v) for v in tcl_list(origins[n])])]
     report.check("bands", len(bands) == len(origins) and not misplaced,
-                 f"{len(bands)} partitions on the west edge at the outline's places" if not misplaced
+                 f"{len(bands)} partitions at the outline's places" if not misplaced
                  else f"misplaced: {' '.join(misplaced)}")
     bands.sort()
     height = macros[settings["partition"]].size[1]
@@ -663,6 +717,8 @@ def main():
     else:
         check_top_keepout(report, settings, design, macros)
         check_top_pins(report, settings, design, macros)
+        check_probe_pins(report, settings, design, macros)
+        check_probe_strip(report, settings, design, macros)
     check_macro_orientation(report, settings, design, macros)
     check_scan(report, settings, design, macros)
     check_layers(report, settings, design, partition_level)

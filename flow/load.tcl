@@ -39,6 +39,9 @@ if {[info exists ::env(DB_IN)]} {
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

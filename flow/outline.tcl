@@ -1,10 +1,18 @@
 # CHIP OUTLINE
 # The height is the one free number. The partition takes its band width from its own netlist, and the
-# 3:2 outline then leaves the strip to the top; this height leaves the strip room for a column of merge
-# SRAMs beside the top's logic.
-set die_height_goal 2540.0
+# 3:2 outline then leaves the strip east of the bands to the top; this height leaves that strip room for
+# a column of merge SRAMs beside the top's logic.
+set die_height_goal 2560.0
 set channel_width 20.0
 set aspect_ratio 1.5
+set core_margin {10.08 11.34}     ;# whole sites and rows, at both levels
+
+# PROBE STRIP
+# Every probe pin enters through a buffer on the die's west edge. The buffers stand in rows between the
+# core margin and the bands' halo, which is a channel wide, beside the antenna diodes of the partition
+# pins that they drive.
+set probe_row_width 15.36         ;# four buffers and four diodes side by side
+set probe_strip_width [expr {ceil(([lindex $core_margin 0] + $probe_row_width + $channel_width) / $site_width) * $site_width}]
 
 # PROCESS MONITOR KEEP-OUT
 set keepout_size 200.0
@@ -20,7 +28,7 @@ set top_strap_phase 13.6
 
 # BANDS
 # Four equal bands and three channels make up the die height, so the band is a whole number of rows
-# and the die follows from it.
+# and the die follows from it. The bands stand east of the probe strip.
 set bands {u_port0 u_port1 u_port2 u_port3}
 set band_height [expr {floor(($die_height_goal - 3 * $channel_width) / 4 / $row_height) * $row_height}]
 set die_height [expr {4 * $band_height + 3 * $channel_width}]
@@ -29,7 +37,7 @@ set die_width [expr {$aspect_ratio * $die_height}]
 set band_origin [dict create]
 foreach band $bands {
   set index [lsearch $bands $band]
-  dict set band_origin $band [list 0.0 [expr {$die_height - ($index + 1) * $band_height - $index * $channel_width}]]
+  dict set band_origin $band [list $probe_strip_width [expr {$die_height - ($index + 1) * $band_height - $index * $channel_width}]]
 }
 
 set keepout_x [expr {$die_width / 2 + [lindex $keepout_offset 0]}]

@@ -7,15 +7,15 @@ set band_width [expr {[$partition_master getWidth] / double($dbu)}]
 if {abs([$partition_master getHeight] / double($dbu) - $band_height) > 0.01} {
   error "the partition is [expr {[$partition_master getHeight] / double($dbu)}] um high, the bands $band_height um"
 }
-set strip_width [expr {$die_width - $band_width - $channel_width}]
-puts [format "die %.2f x %.2f um, bands %.2f x %.2f um, strip %.2f um wide east of a channel" \
-  $die_width $die_height $band_width $band_height $strip_width]
+set strip_width [expr {$die_width - $probe_strip_width - $band_width - $channel_width}]
+puts [format "die %.2f x %.2f um, probe strip %.2f um, bands %.2f x %.2f um, strip %.2f um wide east of a channel" \
+  $die_width $die_height $probe_strip_width $band_width $band_height $strip_width]
 if {$strip_width < $strip_least} {
   error "the strip is narrower than $strip_least um: raise the die height in the outline"
 }
 lassign $core_margin margin_x margin_y
 
-# The core spans the die; rows are cut round the partitions at the macro stage, which leaves the strip.
+# The core spans the die; rows are cut round the partitions at the macro stage, which leaves the two strips.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

@@ -3,8 +3,8 @@ source flow/load.tcl
 set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 
 # PARTITIONS
-# Four bands down the west edge, all unturned, so that each takes its probes from the die edge. They
-# reach the die's edges, past the core.
+# Four bands down the west side, east of the probe strip and all unturned, so that each takes its probes
+# from the die's west edge. They reach the die's north and south edges, past the core.
 foreach cell [get_cells -hier -filter "ref_name == $partition"] {
   set name [get_full_name $cell]
   place_inst -name $name -origin [dict get $band_origin $name] -orientation R0 -status FIRM
@@ -24,7 +24,7 @@ place_macro -macro_name [lindex $merge 1] -orientation R270 \
   -location [list $x [expr {($die_height + $merge_gap) / 2}]]
 
 # HALOS
-# The strip alone keeps rows.
+# The two strips alone keep rows.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
 write_db $build/3_macros.odb
