@@ -100,8 +100,9 @@ specification.
    * - R14
      - A top pin on an edge that a band touches cannot be routed, since the top has no free layer over a partition.
      - minor
-     - Test pins on the south edge east of the bands, west-edge pins placed onto the partition pins.
-     - pin-side check in CI; top routing
+     - Test pins on the south edge east of the bands. Probe pins on the west edge, each through a top buffer in a
+       west strip placed in front of the partition pin it feeds.
+     - pin-side and probe-strip checks in CI; top routing
    * - S1
      - The freeze waits for a triggering record to be written, but a lone record sits in the packer until the flush
        that the freeze itself starts, and ports without the triggering record never see it. No buffer freezes.

@@ -215,6 +215,70 @@ write data are held in registers that ``presetn`` does not reset and that load o
 ``pclk`` side ends a pending access with ``apb_slverr`` when its synchronized copy of the core reset is asserted, and
 the core side acts only on a request edge that it sees after its own reset.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. The four partitions are horizontal bands stacked along the west edge, ``u_port0``
+at the north, with 20 um channels between them. Each band has its probe pins on its west edge and every other port
+on its east edge. A west strip, 45.6 um wide, holds one buffer per probe port, since every port of the top needs a
+buffer and the top has no free layer over a band. The top's own logic and the merge SRAMs fill a strip along the
+east edge, with ``clock_unit`` and ``trigger_sequencer`` at its middle so that the four partitions are at nearly equal
+distance.
+
+The floorplan scripts derive every size from one set of numbers (the die height goal, the channel width, the 3:2
+ratio, the keep-out and the core margins) and from the netlist:
+
+- The band height is a quarter of the die height less the three channels, rounded down to whole rows.
+- The band width follows from the partition's core area, which is the scan netlist's cell area grown by 20% for the
+  tree, hold and repair buffers and divided by 62%, plus the two SRAM rows with their halos and the blockage.
+- The die width is 1.5 times the die height. What is left east of the bands is the top's strip, which must hold a
+  column of merge SRAMs beside the top's logic (at least 400 um).
+
+With the netlists of the run in the README, this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - die
+     - 3832.20 x 2554.80
+   * - band (each partition)
+     - 3345.12 x 623.70, at x = 45.6
+   * - band origins (y)
+     - ``u_port0`` 1931.10, ``u_port1`` 1287.40, ``u_port2`` 643.70, ``u_port3`` 0
+   * - east strip
+     - 421.48 wide
+   * - keep-out
+     - 2316.1 to 2516.1 (x), 1477.4 to 1677.4 (y), inside ``u_port1``
+   * - blockage in every partition
+     - 2265.5 to 2475.5 (x), 185.0 to 395.0 (y) in band coordinates
+
+The plan's first estimate of 3.3 x 2.2 mm left no room for the strip, so the die is taller. The process monitor
+keep-out falls inside ``u_port1``. A top strip wide enough to hold it would add about 2.5 mm2 of empty die, so every
+partition instead carries a full blockage (no cells and no metal on any layer, grown by 5 um) at the position that
+the keep-out has in ``u_port1``. The other three copies carry the same unused blockage.
+
+Inside a partition the channel-table SRAMs form a row along the south edge and the trace-buffer SRAMs a row along the
+north edge, both facing the compressor and packer logic between them, and both end 200 um short of the blockage,
+because a closer row crowded the wires round its corners. The register on each SRAM output is placed at its pin.
+The comparator bank and the ingress take the west part of the band, and the drain, trigger and configuration logic
+sits near the east edge.
+
+Clock trees
+-----------
+
+The top builds one placed and balanced ``clk_src`` trunk from the pin to the five gate groups, so the gates switch
+together. Each partition's group stands beside the partition's clock pins, and the top's group at the strip's middle.
+Below each gate there is an ordinary tree: the top's own sinks and the two merge SRAMs, or a partition's clock pin.
+The top's trees are delayed at their gates to the partitions' internal latency, which the partition's timing views
+give. The divider enable stages of every group run on the top's own tree, so they are balanced with the other top
+registers.
+
+Inside a partition the trees grow from the east-edge clock pins and run west along the band, around the blockage.
+``clk_div2`` is delayed at its pin until its mean latency equals that of ``clk_src``. The two channel-table SRAMs are
+hung on their read registers' branch, higher up, so that they lead those registers by 0.40 to 0.45 ns.
+
 Power
 -----
 
