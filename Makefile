@@ -1,15 +1,14 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/scan.mk
--include tools/checks.mk
+include tools/checks.mk
 include tools/handoff.mk
 include ci.mk
 
-.PHONY: all ci images gds check-layout test-layout
+.PHONY: all images gds check-layout test-layout
 
 all: layout gds images check-layout
 
-ci: check-layout test-layout
 
 # PICTURES
 # Drawn by OpenROAD from the placed DEF, since the layout's own database stays with the tool that made it.
