@@ -62,7 +62,9 @@ set clock_cluster_diameter 120.0
 set clock_buffer_distance 400.0
 set clock_slew 0.2                 ;# slow corner, at the register pins
 set clock_match_step 0.12         ;# one delay buffer, slow corner
-set hold_margin 0.1               ;# fast corner
+# Timed flat with the four partitions, the input ports' budgets count from a mean clock arrival that
+# takes in the partitions' registers too, which left cross_stage 0.011 ns short of hold at 0.1 (route-2).
+set hold_margin 0.2               ;# fast corner
 set test_pins {test_mode scan_en}  ;# held low in the functional mode
 set mode_sdc constraints/func_mode.sdc    ;# test pins held, as sign-off times them
 set setup_margin 0.3              ;# sign-off reads the slow corner with its largest wire RC

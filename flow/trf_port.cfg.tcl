@@ -8,7 +8,9 @@ set blocks {}
 
 # FLOORPLAN
 set utilization 0.62
-set growth 1.20                   ;# clock tree, hold and repair buffers after placement
+# The tree, hold and repair buffers grew the cell area by 12% from the scan netlist to the routed
+# partition (route-1), against the 20% the plan allowed, which left 58.2% utilization.
+set growth 1.12
 set east_room 150.0               ;# least core east of the keep-out
 set signal_layers Metal2-Metal5
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}   ;# TopMetal2 is the chip's
