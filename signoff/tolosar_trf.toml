@@ -85,3 +85,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow stitches the chains, and the RTL declares the scan ports with the outputs tied low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB carries byte addresses of 32-bit registers, and the specification ignores bits 1:0"

@@ -26,6 +26,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's bench tests the partition where it stands, so its merge buffer SRAMs are built too
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration bus carries byte addresses of 32-bit registers, and the specification ignores bits 1:0"
+
 # PORT BUDGETS
 # The partition's own budgets, derived from the top's in the constraints: the probe pins carry
 # the chip's budget and the top's wire, and other pins leave 60% of the period to the top.
