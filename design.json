@@ -71,7 +71,8 @@
       "+test=resets +seed=2",
       "+test=phase",
       "+test=registers",
-      "+test=model_check"
+      "+test=model_check",
+      "+test=compare"
     ]
   },
   "spec": "doc/interface.rst",

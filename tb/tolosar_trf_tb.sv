@@ -248,6 +248,7 @@ module tolosar_trf_tb;
   longint      drain_first_quarter;
   longint      drain_last_quarter;
   longint      drain_words;
+  bit          drain_ready_gap;      // readout_ready was 0 at a quarter-rate edge inside the drain
 
   // sustained window
   bit          window_open;
@@ -373,6 +374,7 @@ module tolosar_trf_tb;
     drain_first_quarter = -1;
     drain_last_quarter = -1;
     drain_words = 0;
+    drain_ready_gap = 1'b0;
     foreach (drain_data[p])
       drain_data[p] = {};
   endfunction
@@ -382,6 +384,12 @@ module tolosar_trf_tb;
   // settled, and the inputs are changed there too, half a cycle away from the edges that take them.
   always @(posedge clk_src)
     rst_high_at_edge = rst_n;
+
+  // rst_n asserts asynchronously, so the outputs are judged from a moment after its fall
+  logic rst_n_settled;
+
+  always @(rst_n)
+    rst_n_settled <= #0.1 rst_n;
 
   always @(negedge clk_src) begin : monitor
     logic [3:0] phase_now;
@@ -398,8 +406,7 @@ module tolosar_trf_tb;
         reset_edges++;
         if (reset_edges == 1)
           core_reset_started();
-        // outputs held in reset, judged once the reset has acted
-        if (reset_edges >= 3 && judging) begin
+        if (!rst_n_settled && judging) begin
           if (probe_ready != '0)
             fail($sformatf("probe ready %b while rst_n is low", probe_ready));
           if (readout_valid)
@@ -521,6 +528,8 @@ module tolosar_trf_tb;
 
       // READOUT HOST
       if (qr_edge) begin
+        if (drain_first_quarter >= 0 && !drain_done && !readout_ready)
+          drain_ready_gap = 1'b1;
         if (readout_valid_before && readout_ready)
           take_readout_word(readout_data_before);
         readout_ready = (random_below(100) < host_ready_percent);
@@ -1495,6 +1504,9 @@ module tolosar_trf_tb;
     forever begin
       wait (drain_check_pending);
       wait_drain(drain_check_limit);
+      if (!drain_ready_gap && drain_words != drain_last_quarter - drain_first_quarter + 1)
+        fail($sformatf("drain with readout_ready held at 1 moved %0d words over %0d quarter-rate edges", drain_words,
+                       drain_last_quarter - drain_first_quarter + 1));
       if (report_figures && host_ready_percent >= 100) begin
         longint rate;
         rate = drain_words * 1000 / (drain_last_quarter - drain_first_quarter + 1);
@@ -1613,6 +1625,7 @@ module tolosar_trf_tb;
       "phase": run_phase();
       "registers": run_registers();
       "model_check": run_model_check();
+      "compare": run_compare();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2208,13 +2221,69 @@ module tolosar_trf_tb;
     apb_enable = 1'b0;
   endtask
 
+  task automatic check_counters_clear(input string when);
+    logic [11:0] offsets [$];
+    offsets = {REG_PORT_STATUS, REG_WORDS_WRITTEN, REG_MATCHES, REG_RECORDS};
+    for (int r = 0; r < rank_count; r++)
+      offsets.push_back(REG_DROPS + 12'(4 * r));
+    for (int p = 0; p < port_count; p++)
+      foreach (offsets[i]) begin
+        logic [31:0] data;
+        read_register(port_address(p, offsets[i]), data);
+        if (data != 32'd0)
+          fail($sformatf("port %0d: register %h reads %h %s", p, offsets[i], data, when));
+      end
+  endtask
+
   // The first access after a reset release, with apb_sel set before the next pclk edge.
   task automatic first_access_write(input logic [15:0] address, input logic [31:0] data, output bit slverr);
     logic [31:0] unused;
     apb_access(1'b1, address, data, unused, slverr, 1'b1);
   endtask
 
+  // Cuts a write with presetn in each of its cycles and starts a write to another target on the first pclk edge
+  // after the release. The cut write must be carried out exactly or not at all, and the new one exactly.
+  task automatic preset_cuts();
+    logic [15:0] address [4];
+    address[0] = comparator_address(2, 9, WORD_VALUE_LO);
+    address[1] = {4'd0, REG_LEVEL_MASK_HI + 12'h020};
+    address[2] = comparator_address(0, 3, WORD_MASK_LO);
+    address[3] = {4'd0, REG_LEVEL_MASK_LO + 12'h010};
+    for (int step = 0; step < 16; step++) begin
+      logic [15:0] cut_address;
+      logic [15:0] next_address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] marker;
+      logic [31:0] data;
+      bit          interrupted;
+      bit          slverr;
+      cut_address = address[step % 4];
+      next_address = address[(step + 1 + (step / 4) % 2) % 4];
+      read_register(cut_address, old_value);
+      new_value = random64();
+      marker = random64();
+      access_with_reset(1'b0, 1'b1, cut_address, new_value, step / 2, interrupted, slverr);
+      if (!interrupted) begin
+        register_written(cut_address, new_value);
+        continue;
+      end
+      #(preset_minimum());
+      presetn = 1'b1;
+      first_access_write(next_address, marker, slverr);
+      if (slverr)
+        fail("first write after presetn ended with apb_slverr");
+      read_register(cut_address, data);
+      if (data != old_value && data != new_value)
+        fail($sformatf("write to %h cut by presetn in its cycle %0d left %h, neither %h nor %h", cut_address, step / 2,
+                       data, old_value, new_value));
+      register_written(cut_address, data);
+      check_register(next_address, marker);
+    end
+  endtask
+
   task automatic run_resets();
+    real         nominal_period;
     bit          slverr;
     bit          interrupted;
     logic [31:0] data;
@@ -2247,10 +2316,14 @@ module tolosar_trf_tb;
     small_capture(0);
 
     // CORE RESET ALONE IN MID-TRAFFIC, FIRST ACCESS RIGHT AFTER ITS RELEASE
-    set_comparator(1, 0, '0, '0, 3);
+    // Every port matches and drops at the reset, and its counters must read 0 before any new traffic.
+    for (int p = 0; p < port_count; p++) begin
+      set_comparator(p, 0, '0, '0, p);
+      for (int b = 0; b < 200; b++)
+        push_beat(p, random128());
+    end
     set_trigger(1, 1'b0);
-    dense_traffic(1, 200);
-    wait_cycles(100);
+    wait_cycles(200 + random_below(4));
     @(negedge pclk);
     #3.0;
     core_reset_pulse(core_reset_minimum());
@@ -2258,7 +2331,7 @@ module tolosar_trf_tb;
     wait_startup();
     check_register({4'd0, REG_TRIGGER_CONTROL}, slverr ? 32'd0 : 32'h0000_0104);
     check_register(comparator_address(1, 0, WORD_CONTROL), 32'd0);
-    check_register(port_address(1, REG_MATCHES), 32'd0);
+    check_counters_clear("after a core reset in mid-traffic");
     check_timestamp();
     set_trigger(0, 1'b0);
     small_capture(2);
@@ -2276,29 +2349,16 @@ module tolosar_trf_tb;
       if (error || id != ID_VALUE)
         fail($sformatf("first access after presetn: ID %h, slverr %0d", id, error));
     end
-    for (int cut = 0; cut < 12; cut++) begin
-      logic [31:0] old_value;
-      logic [31:0] new_value;
-      logic [31:0] marker;
-      old_value = comparator_bank[2][9].value[31:0];
-      new_value = random64();
-      marker = random64();
-      access_with_reset(1'b0, 1'b1, comparator_address(2, 9, WORD_VALUE_LO), new_value, cut, interrupted, slverr);
-      if (!interrupted) begin
-        register_written(comparator_address(2, 9, WORD_VALUE_LO), new_value);
-        break;
-      end
-      #(preset_minimum());
-      presetn = 1'b1;
-      first_access_write(comparator_address(2, 10, WORD_VALUE_HI), marker, slverr);
-      if (slverr)
-        fail("first write after presetn ended with apb_slverr");
-      read_register(comparator_address(2, 9, WORD_VALUE_LO), data);
-      if (data != old_value && data != new_value)
-        fail($sformatf("write cut by presetn left %h, neither %h nor %h", data, old_value, new_value));
-      comparator_bank[2][9].value[31:0] = data;
-      check_register(comparator_address(2, 10, WORD_VALUE_HI), marker);
-    end
+    preset_cuts();
+
+    // The core can still be busy with a cut write at the release only when clk_src is slower than pclk, so the
+    // cuts are repeated with clk_src at 1.5 times the pclk period.
+    nominal_period = clk_period;
+    @(posedge clk_src);
+    clk_period = 1.5 * PCLK_PERIOD;
+    preset_cuts();
+    @(posedge clk_src);
+    clk_period = nominal_period;
     wait_beats_sent();
     force_trigger();
     drain_and_check();
@@ -2306,18 +2366,43 @@ module tolosar_trf_tb;
     arm();
 
     // CORE RESET IN EACH CYCLE OF AN ACCESS
-    for (int cut = 0; cut < 12; cut++) begin
-      access_with_reset(1'b1, 1'b1, {4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut), cut, interrupted, slverr);
+    // Reads and writes, after an odd or even number of accesses, each followed by an access on the first pclk
+    // edge after the release or by one after the startup window.
+    for (int step = 0; step < 48; step++) begin
+      int          cut;
+      bit          write;
+      bit          at_release;
+      logic [31:0] marker;
+      logic [31:0] value;
+      cut = step / 4;
+      write = !step[0];
+      at_release = step[1];
+      marker = random64();
+      if (step % 3 == 0)
+        read_register({4'd0, REG_ID}, data);
+      access_with_reset(1'b1, write, {4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut), cut, interrupted, slverr);
       if (!interrupted) begin
-        register_written({4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut));
+        if (write)
+          register_written({4'd0, REG_LEVEL_MASK_LO}, 32'hA5A5_0000 + 32'(cut));
         break;
       end
       if (!slverr)
-        fail($sformatf("write with rst_n asserted in its cycle %0d ended without apb_slverr", cut));
+        fail($sformatf("%s with rst_n asserted in its cycle %0d ended without apb_slverr", write ? "write" : "read",
+                       cut));
       #(core_reset_minimum());
       rst_n = 1'b1;
+      value = 32'd0;
+      if (at_release) begin
+        first_access_write({4'd0, REG_LEVEL_MASK_HI}, marker, slverr);
+        if (!slverr)
+          value = marker;
+      end
       wait_startup();
       check_register({4'd0, REG_LEVEL_MASK_LO}, 32'd0);
+      check_register({4'd0, REG_LEVEL_MASK_HI}, value);
+      check_register({4'd0, REG_ID}, ID_VALUE);
+      write_register({4'd0, REG_LEVEL_MASK_HI}, ~marker);
+      check_register({4'd0, REG_LEVEL_MASK_HI}, ~marker);
     end
     read_register({4'd0, REG_ID}, data);
 
@@ -2635,6 +2720,203 @@ module tolosar_trf_tb;
     end
     check_register({4'd0, REG_CONTROL}, 32'd0);
     check_timestamp();
+  endtask
+
+  // COMPARE
+  // Every comparator of every port holds its own full-mask value, so a sweep transaction can match its own
+  // comparator at most.
+  logic [63:0] sweep_value [PORTS][COMPARATORS];
+
+  function automatic logic [63:0] sweep_expect(input int p, input int c, input logic [63:0] transaction,
+                                               input bit hit);
+    logic [COMPARATORS-1:0] hits;
+    int                     rank;
+    void'(compare(comparator_bank[p], transaction, hits, rank));
+    if (hits != (hit ? (COMPARATORS'(1) << c) : '0))
+      note($sformatf("port %0d comparator %0d: sweep transaction %h also hits %b", p, c, transaction, hits));
+    return transaction;
+  endfunction
+
+  task automatic value_sweep();
+    logic [63:0] values [PORTS][$];
+    for (int p = 0; p < port_count; p++)
+      for (int c = 0; c < comparator_count; c++) begin
+        sweep_value[p][c] = random64();
+        write_register(comparator_address(p, c, WORD_VALUE_LO), sweep_value[p][c][31:0]);
+        write_register(comparator_address(p, c, WORD_VALUE_HI), sweep_value[p][c][63:32]);
+        write_register(comparator_address(p, c, WORD_MASK_LO), 32'hFFFF_FFFF);
+        write_register(comparator_address(p, c, WORD_MASK_HI), 32'hFFFF_FFFF);
+        write_register(comparator_address(p, c, WORD_CONTROL), {26'd0, 2'(random_below(RANKS)), 4'b0001});
+      end
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < comparator_count; c++) begin
+        int exact_at;
+        exact_at = random_below(TXN_BITS + 1);
+        for (int b = 0; b <= TXN_BITS; b++) begin
+          logic [63:0] flip;
+          flip = 64'd1 << (b - int'(b > exact_at));
+          if (b == exact_at)
+            values[p].push_back(sweep_expect(p, c, sweep_value[p][c], 1'b1));
+          else
+            values[p].push_back(sweep_expect(p, c, sweep_value[p][c] ^ flip, 1'b0));
+        end
+      end
+      push_values(p, values[p], 0);
+    end
+    wait_beats_sent();
+    wait_cycles(40);
+  endtask
+
+  // Range bounds: random, a single address, bounds on a 12-bit boundary, and a narrow range. No traffic flows
+  // while the comparators change, so enable stays set.
+  task automatic range_sweep();
+    logic [63:0] values [PORTS][$];
+    logic [23:0] low [PORTS][COMPARATORS];
+    logic [23:0] high [PORTS][COMPARATORS];
+    for (int p = 0; p < port_count; p++)
+      for (int c = 0; c < comparator_count; c++) begin
+        logic [23:0] first;
+        logic [23:0] second;
+        logic [63:0] mask;
+        first = 24'(random64()) | 24'd1;
+        second = 24'(random64()) | 24'd1;
+        case ((c + p) % 4)
+          0: ;
+          1: second = first;
+          2: begin
+            first[11:0] = 12'h000;
+            second[11:0] = 12'hFFF;
+          end
+          default: second = first + 24'(1 + random_below(3000));
+        endcase
+        if (second == 24'hFFFFFF)
+          second = 24'hFFFFFE;
+        low[p][c] = (first < second) ? first : second;
+        high[p][c] = (first < second) ? second : first;
+        // some value bits outside the address are not compared either
+        mask = ~(random64() & random64() & random64()) & 64'hFF00_0000_FFFF_FFFF;
+        write_register(comparator_address(p, c, WORD_MASK_LO), mask[31:0]);
+        write_register(comparator_address(p, c, WORD_MASK_HI), mask[63:32]);
+        write_register(comparator_address(p, c, WORD_ADDR_LOW), {8'd0, low[p][c]});
+        write_register(comparator_address(p, c, WORD_ADDR_HIGH), {8'd0, high[p][c]});
+        write_register(comparator_address(p, c, WORD_CONTROL), {26'd0, 2'(random_below(RANKS)), 4'b0011});
+      end
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < comparator_count; c++) begin
+        logic [23:0] address [5];
+        address[0] = low[p][c] - 24'd1;
+        address[1] = low[p][c];
+        address[2] = high[p][c];
+        address[3] = high[p][c] + 24'd1;
+        address[4] = low[p][c] + 24'((high[p][c] - low[p][c]) / 2);
+        for (int i = 0; i < 5; i++) begin
+          logic [63:0] transaction;
+          transaction = with_address(sweep_value[p][c] ^ (random64() & ~comparator_bank[p][c].mask), address[i]);
+          values[p].push_back(sweep_expect(p, c, transaction, i != 0 && i != 3));
+        end
+      end
+      push_values(p, values[p], 0);
+    end
+    wait_beats_sent();
+    wait_cycles(40);
+  endtask
+
+  // The fill in PORT_STATUS may lag the ranker's view by a word, so its peak may be one word below the drop
+  // level. The fill moves by one word at a time and the reads fall at random times, so some must find it odd.
+  task automatic fill_peaks(input int first, input int reads);
+    int level [RANKS];
+    level = '{DROP_LEVEL_1, DROP_LEVEL_2, DROP_LEVEL_3, DROP_LEVEL_ALL};
+    for (int p = first; p < first + 2; p++) begin
+      logic [31:0] status;
+      int          peak;
+      bit          odd;
+      peak = 0;
+      odd = 1'b0;
+      for (int i = 0; i < reads; i++) begin
+        wait_cycles(random_below(6));
+        read_register(port_address(p, REG_PORT_STATUS), status);
+        // wrapped only once more than a buffer's worth can have been written
+        if ((status & ~32'h001F_0004) != 32'd0 || (status[2] && beats_taken[p] < BUFFER_WORDS)
+            || status[20:16] > 5'(QUEUE_WORDS))
+          fail($sformatf("port %0d: PORT_STATUS %h under load", p, status));
+        if (int'(status[20:16]) > peak)
+          peak = int'(status[20:16]);
+        odd |= status[16];
+      end
+      note($sformatf("port %0d: word queue fill up to %0d with rank %0d records", p, peak, p));
+      if (peak < level[p] - 1)
+        fail($sformatf("port %0d: word queue fill never above %0d with rank %0d records over the packer's rate", p,
+                       peak, p));
+      if (!odd)
+        fail($sformatf("port %0d: word queue fill even in all %0d reads under load", p, reads));
+    end
+  endtask
+
+  // Every transaction matches at the port's own rank, with more record bits than the packer can take.
+  task automatic overload_capture();
+    for (int p = 0; p < port_count; p++) begin
+      set_comparator(p, 0, '0, '0, p);
+      set_post_count(p, 100 + 20 * p);
+      check_register(port_address(p, REG_PORT_STATUS), 32'd0);
+    end
+    for (int b = 0; b < 1000; b++)
+      for (int p = 0; p < port_count; p++)
+        if (p >= 2 || b < 450)
+          push_beat(p, random128());
+
+    // ports 0 and 1 stop short of a wrap, ports 2 and 3 wrap
+    wait_cycles(40);
+    fill_peaks(0, 14);
+    fill_peaks(2, 14);
+    while (beats_taken[2] < 680)
+      wait_cycles(8);
+    for (int p = 0; p < port_count; p++)
+      check_register(port_address(p, REG_PORT_STATUS), (p >= 2) ? 32'h0000_0004 : 32'd0, (p >= 2) ? 32'h7 : '1);
+    force_trigger();
+    for (int p = 0; p < port_count; p++)
+      check_register(port_address(p, REG_PORT_STATUS), (p >= 2) ? 32'h0000_0006 : 32'h0000_0002, 32'h0000_0007);
+    wait_beats_sent();
+    drain_and_check();
+    for (int p = 0; p < port_count; p++)
+      for (int r = 0; r < rank_count; r++)
+        if ((header_drops(p, r) != 0) != (r == p))
+          fail($sformatf("port %0d: %0d drops of rank %0d with every record at rank %0d", p, header_drops(p, r), r, p));
+  endtask
+
+  // A repeated value gives 13-bit records, so nothing is dropped and every count must be exact.
+  task automatic long_count(input int beats);
+    for (int p = 0; p < port_count; p++) begin
+      logic [63:0] value;
+      value = random64();
+      for (int b = 0; b < beats; b++)
+        push_beat(p, {value, value});
+    end
+    wait_beats_sent(4 * beats);
+    wait_cycles(40);
+    for (int p = 0; p < port_count; p++) begin
+      check_register(port_address(p, REG_MATCHES), 32'(match_log[p].size()));
+      check_register(port_address(p, REG_RECORDS), 32'(match_log[p].size()));
+      for (int r = 0; r < rank_count; r++)
+        check_register(port_address(p, REG_DROPS + 12'(4 * r)), 32'd0);
+    end
+  endtask
+
+  task automatic run_compare();
+    power_on_reset();
+    host_ready_percent = 100;
+    value_sweep();
+    range_sweep();
+    force_trigger();
+    drain_and_check();
+    for (int p = 0; p < port_count; p++)
+      if (drain_header[p][0][15:0] == 16'd0)
+        fail($sformatf("port %0d recorded nothing in the compare sweep", p));
+    wait_cycles(10);
+    arm();
+    overload_capture();
+    wait_cycles(10);
+    arm();
+    long_count(8200);
   endtask
 
   // MODEL CHECK
