@@ -54,8 +54,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call GDS_LEVEL,$(level))))
 
 # TARGETS OF THE FLOORPLAN AND SCAN
 check-layout: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(LAYOUT_LAST).def)
-	python3 flow/check_layout_targets.py trf_port build/trf_port/$(LAYOUT_LAST).def
-	python3 flow/check_layout_targets.py tolosar_trf build/tolosar_trf/$(LAYOUT_LAST).def
+	python3 flow/check_layout_targets.py --stage final trf_port build/trf_port/$(LAYOUT_LAST).def
+	python3 flow/check_layout_targets.py --stage final tolosar_trf build/tolosar_trf/$(LAYOUT_LAST).def
 
 test-layout: tests/cases/layout_bad/trf_port.def
 	python3 -m pytest -q tests/test_check_layout_targets.py
