@@ -63,3 +63,58 @@ figure. Commits are those of the inputs.
      - -
      - 14.1% of the strip
      - `place-1 <place-1.rst>`_
+   * - route-1
+     - 17c55ca
+     - trf_port
+     - GDS, sign-off slack
+     - +0.633
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 58.2%
+     - `route-1 <route-1.rst>`_
+   * - route-1
+     - 17c55ca
+     - tolosar_trf
+     - GDS, sign-off slack
+     - +0.390
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - -
+     - `route-1 <route-1.rst>`_
+   * - route-2
+     - 741101c
+     - trf_port
+     - GDS
+     - +0.533
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 63.0%
+     - `route-2 <route-2.rst>`_
+   * - route-2
+     - 741101c
+     - tolosar_trf
+     - GDS
+     - +0.748
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - -
+     - `route-2 <route-2.rst>`_
+   * - signoff-1
+     - bf793ff
+     - trf_port
+     - whole sign-off run
+     - +0.323
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 63.0%
+     - `signoff-1 <signoff-1.rst>`_
