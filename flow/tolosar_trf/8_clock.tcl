@@ -158,6 +158,21 @@ unset_case_analysis [get_ports $test_pins]
 set_clock_uncertainty -hold $sram_hold_uncertainty [macro_clock_pins]
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold [macro_clock_pins]
+
+# PORT BUFFERS AGAIN
+# The load repair can hang a sink on an input's net beside its port buffer (presetn in signoff-2), so an
+# input that drives more than one pin gets a buffer of its own again. Clocks have their trees.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_name $port]
+  if {$name in {clk_src pclk}} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+    insert_buffer -net $net -buffer_cell $probe_buffer -buffer_name ${name}_port -net_name ${name}_port
+  }
+}
+
 detailed_placement
 check_placement
 
