@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 # SIZING
-COMPARATORS = 16
+COMPARATORS = 18
 PORTS = 4
 RANKS = 4
 
