@@ -1,4 +1,5 @@
 include = "signoff/tolosar_trf.limits.toml"
+patience = 3
 design = "design.json"
 
 # Where the partition's views are read; an early run may point this at an empty folder
@@ -91,3 +92,16 @@ reason = "the layout flow stitches the chains, and the RTL declares the scan por
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "APB carries byte addresses of 32-bit registers, and the specification ignores bits 1:0"
+
+# DECKS
+# The extra rules run on one core over the whole 9.8 mm2 die; they are left out here as at a release.
+# The partition's own run, which covers most of the die's cells, runs them.
+[decks]
+extra_rules = false
+
+# POWER
+# The workload run goes on with register sweeps and further captures after its sustained window; power
+# is taken over that window alone.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

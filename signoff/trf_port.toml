@@ -82,3 +82,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow stitches the chains, and the RTL declares the scan ports with the outputs tied low"
+
+# POWER
+# The workload run goes on with register sweeps and further captures after its sustained window; power
+# is taken over that window alone.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -267,6 +267,10 @@ module tolosar_trf_tb;
   int          seen_drop_between;
   bit          fire_record_kept;
   bit          report_figures;
+
+  // captures armed while traffic flows
+  int          arm_lead [PORTS];     // leading transactions of the log that the arm may or may not have let in
+  bit          feeding;
   coding_stats_t decoded_totals;
   coding_stats_t encode_totals [PORTS];
 
@@ -363,6 +367,8 @@ module tolosar_trf_tb;
     fire_cross_out = 1'b0;
     cross_out_pulses = 0;
     cross_out_time = -1;
+    foreach (arm_lead[p])
+      arm_lead[p] = 0;
     clear_drain();
   endfunction
 
@@ -1209,6 +1215,26 @@ module tolosar_trf_tb;
     decoded_totals.full_records += decode_stats.full_records;
     decoded_totals.difference_records += decode_stats.difference_records;
 
+    // ARM IN TRAFFIC
+    // Values around an arm are unique, so the first record names the first transaction taken after the arm.
+    if (arm_lead[p] > 0) begin
+      int skip;
+      skip = (arm_lead[p] < match_log[p].size()) ? arm_lead[p] : match_log[p].size();
+      if (!header.wrapped && decoded.size() > 0) begin
+        for (int i = 0; i < skip; i++) begin
+          if (match_log[p][i].value == decoded[0].value) begin
+            skip = i;
+            break;
+          end
+        end
+      end
+      repeat (skip)
+        void'(match_log[p].pop_front());
+      if (p == fire_port)
+        fire_index -= skip;
+      arm_lead[p] = 0;
+    end
+
     // STOP CUT
     cut = int'(match_count);
     if (cut > match_log[p].size()) begin
@@ -1662,6 +1688,8 @@ module tolosar_trf_tb;
     report_figures = 1'b1;
     power_on_reset();
     host_ready_percent = 100;
+    check_port_registers(1'b1);
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
 
     // port 0 takes every transaction at the top rank
     set_comparator(0, 0, '0, '0, 3);
@@ -1718,6 +1746,230 @@ module tolosar_trf_tb;
     drain_and_check();
     if (fire_record_kept)
       note("the rank 0 trigger record was kept, so a dropped trigger was not shown");
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    report_figures = 1'b0;
+
+    // captures armed in traffic, then the port registers and a core reset with a segment about to close
+    traffic_rounds();
+    fill_port_registers(1'b0);
+    check_port_registers(1'b0);
+    fill_port_registers(1'b1);
+    check_port_registers(1'b0);
+    check_port_registers(1'b0);
+    wait_cycles(20);
+    arm();
+    segment_reset();
+  endtask
+
+  // PORT REGISTER SWEEPS
+  // Every comparator word, the unused word after them and POST_COUNT of every port, against the mirror.
+  task automatic check_port_registers(input bit whole);
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < comparator_count; c++)
+        for (int w = 0; w <= comparator_words; w++) begin
+          logic [31:0] mask;
+          mask = (whole || w == comparator_words) ? 32'hFFFF_FFFF : comparator_field_mask(w);
+          check_register(comparator_address(p, c, w), comparator_word(p, c, w), mask);
+        end
+      check_register(port_address(p, REG_POST_COUNT), {16'd0, post_count[p]}, whole ? 32'hFFFF_FFFF : 32'h0000_FFFF);
+    end
+  endtask
+
+  // Random fields in every word, then their complement, so every bit is written both ways. The unused word
+  // takes random data that must have no effect.
+  task automatic fill_port_registers(input bit complement);
+    for (int p = 0; p < port_count; p++) begin
+      for (int c = 0; c < comparator_count; c++)
+        for (int w = 0; w <= comparator_words; w++) begin
+          logic [31:0] data;
+          if (w == comparator_words)
+            data = 32'(random64());
+          else if (complement)
+            data = ~comparator_word(p, c, w) & comparator_field_mask(w);
+          else
+            data = 32'(random64()) & comparator_field_mask(w);
+          write_register(comparator_address(p, c, w), data);
+        end
+      write_register(port_address(p, REG_POST_COUNT), {16'd0, complement ? ~post_count[p] : 16'(random64())});
+    end
+  endtask
+
+  // ARMS IN TRAFFIC
+  localparam logic [63:0] ROUND_TRIGGER = 64'h5600_0ACE_0000_7157;
+  localparam int ARM_PIPELINE = 16;     // core cycles from a beat to the ranker, at most
+
+  // Two to four low bytes change, so no value of a channel comes back within a round.
+  function automatic logic [63:0] fresh_step(input logic [7:0] channel);
+    channel_value[channel] = next_value(channel_value[channel], channel, 2 + random_below(3));
+    return channel_value[channel];
+  endfunction
+
+  // short records on port 0, sparse ones on port 1, none on port 2 and more than the packer takes on port 3
+  function automatic logic [127:0] round_beat(input int p);
+    logic [63:0] half [2];
+    for (int h = 0; h < 2; h++) begin
+      case (p)
+        0: half[h] = fresh_step(8'h40 + 8'(random_below(4)));
+        1: half[h] = random_on_channel((random_below(10) == 0) ? 8'h55 : 8'h80 + 8'(random_below(64)));
+        default: half[h] = random64();
+      endcase
+    end
+    return {half[1], half[0]};
+  endfunction
+
+  initial begin : feeder
+    feeding = 1'b0;
+    forever begin
+      @(negedge clk_src);
+      if (feeding) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (beat_queue[p].size() < 2) begin
+            if (p != 3 && random_below(4) == 0)
+              push_gap(p);
+            else
+              push_beat(p, round_beat(p));
+          end
+        end
+      end
+    end
+  end
+
+  // The arm lands somewhere inside its access, so the transactions from just before the access to its end
+  // may or may not belong to the new capture. The drain check settles that from the first record.
+  task automatic arm_in_traffic();
+    logic [31:0] status;
+    longint      start_time;
+    match_t      kept [PORTS][$];
+    read_register({4'd0, REG_STATUS}, status);
+    if (!status[0] || !status[13] || !fired || !drain_done)
+      fail($sformatf("STATUS %h before an arm in traffic, expected triggered and drained", status));
+    start_time = now_time;
+    write_register({4'd0, REG_CONTROL}, 32'd1);
+    for (int p = 0; p < port_count; p++)
+      foreach (match_log[p][i])
+        if (match_log[p][i].beat_time + ARM_PIPELINE >= start_time)
+          kept[p].push_back(match_log[p][i]);
+    clear_capture();
+    for (int p = 0; p < port_count; p++) begin
+      match_log[p] = kept[p];
+      arm_lead[p] = kept[p].size();
+    end
+  endtask
+
+  // Three captures back to back with traffic on every port throughout: two forced, one slow drain, and one
+  // that a sparse port's match ends with no post-trigger count, so its last record waits in a partial word.
+  task automatic traffic_rounds();
+    clear_all_comparators();
+    set_trigger(0, 1'b0);
+    set_level(0, level_bit(1, 1), 1'b0);
+    set_comparator(0, 0, '0, '0, 3);
+    set_comparator(1, 0, 64'h55 << 56, 64'hFF << 56, 1);
+    set_comparator(1, 1, ROUND_TRIGGER, '1, 2);
+    for (int r = 0; r < rank_count; r++)
+      set_comparator(3, r, 64'(r) << 56, 64'h0300_0000_0000_0000, r);
+    feeding = 1'b1;
+    wait_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < port_count; p++)
+        set_post_count(p, (round == 2) ? 0 : 3 + 7 * p + 11 * round);
+      if (round == 2)
+        set_trigger(1, 1'b0);
+      arm_in_traffic();
+      wait_cycles(300);
+      if (round == 2)
+        push_beat(1, {random64(), ROUND_TRIGGER});
+      else
+        force_trigger();
+      host_ready_percent = (round == 1) ? 40 : 100;
+      drain_and_check();
+      host_ready_percent = 100;
+      if (drain_header[2][0][15:0] != 16'd0)
+        fail($sformatf("round %0d: port 2 with no comparator drained %0d words", round, drain_header[2][0][15:0]));
+      for (int p = 0; p < port_count; p++)
+        if (p != 2 && drain_header[p][0][15:0] == 16'd0)
+          fail($sformatf("round %0d: port %0d recorded nothing", round, p));
+    end
+    feeding = 1'b0;
+    wait_beats_sent();
+    set_trigger(0, 1'b0);
+  endtask
+
+  // SEGMENT STATE ACROSS A CORE RESET
+  localparam logic [63:0] SEGMENT_CHANNELS = 64'h6000_0000_0000_0000;
+  localparam logic [63:0] SEGMENT_CHANNEL_MASK = 64'hFC00_0000_0000_0000;
+  localparam logic [7:0] FILLER_CHANNEL = 8'h10;
+
+  // Records on channels 0x60 to 0x63 until a segment opened by an arm or a reset holds more than limit bits.
+  // The bits counted are those of the first segment when the limit is at most the close limit.
+  task automatic segment_traffic(input int limit, output int used);
+    logic [63:0] values [$];
+    logic [63:0] previous [4];
+    bit          seen [4];
+    used = 0;
+    foreach (seen[i])
+      seen[i] = 1'b0;
+    while (used <= limit) begin
+      int          index;
+      logic [63:0] value;
+      index = random_below(4);
+      value = small_step(8'h60 + 8'(index), 7);
+      used += record_bits(payload_length(seen[index] ? value ^ previous[index] : value));
+      previous[index] = value;
+      seen[index] = 1'b1;
+      values.push_back(value);
+    end
+    if (values.size() % 2 == 1)
+      values.push_back(random_on_channel(FILLER_CHANNEL));
+    push_values(0, values, 1);
+    wait_beats_sent();
+    wait_cycles(60);
+  endtask
+
+  task automatic segment_reset();
+    int used;
+    int closings;
+    clear_all_comparators();
+    set_comparator(0, 0, SEGMENT_CHANNELS, SEGMENT_CHANNEL_MASK, 3);
+
+    // a segment past the close limit with no record to close it
+    segment_traffic(SEGMENT_CLOSE_BITS, used);
+    check_register(port_address(0, REG_WORDS_WRITTEN), 32'(used / WORD_BITS));
+
+    // a post-trigger count above 16384 half-rate cycles, cut short by the reset
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 16'h4000 + 16'(24 + p));
+    force_trigger();
+    for (int b = 0; b < 400; b++) begin
+      push_beat(0, {random_on_channel(FILLER_CHANNEL), random_on_channel(FILLER_CHANNEL)});
+      for (int p = 1; p < port_count; p++)
+        push_beat(p, random128());
+    end
+    wait_cycles(400);
+    check_status(32'h0000_0001, 32'h0000_0F01, "in a post-trigger count above 16384");
+    for (int p = 0; p < port_count; p++) begin
+      check_register(port_address(p, REG_PORT_STATUS), 32'h0000_0002, 32'h0000_0003);
+      check_register(comparator_address(p, COMPARATORS - 1, WORD_VALUE_LO),
+                     comparator_word(p, COMPARATORS - 1, WORD_VALUE_LO));
+    end
+    #(0.43 * clk_period);
+    core_reset_pulse(core_reset_minimum());
+    wait_startup();
+
+    // every register back at 0, top first
+    check_register({4'd0, REG_ID}, ID_VALUE);
+    check_register({4'd0, REG_STATUS}, 32'd0);
+    check_register({4'd0, REG_TRIGGER_CONTROL}, 32'd0);
+    check_port_registers(1'b1);
+    check_counters_clear("after a core reset in a post-trigger count");
+
+    // the first segment after the reset starts with full values and closes at the limit
+    closings = decoded_totals.closings;
+    set_comparator(0, 0, SEGMENT_CHANNELS, SEGMENT_CHANNEL_MASK, 3);
+    segment_traffic(SEGMENT_BITS + 4000, used);
+    force_trigger();
+    drain_and_check();
+    if (decoded_totals.closings == closings)
+      fail("no segment closed in the capture after the core reset");
   endtask
 
   // CHANNELS
