@@ -118,3 +118,25 @@ figure. Commits are those of the inputs.
      - 0
      - 63.0%
      - `signoff-1 <signoff-1.rst>`_
+   * - signoff-2
+     - 9559014
+     - trf_port
+     - SIGNOFF PASS
+     - +0.323
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 63.0%
+     - `signoff-2 <signoff-2.rst>`_
+   * - signoff-2
+     - 9559014
+     - tolosar_trf
+     - SIGNOFF PASS
+     - +0.412
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - -
+     - `signoff-2 <signoff-2.rst>`_

@@ -8,59 +8,64 @@ partition (`trf_port`, placed four times) under a top level (`tolosar_trf`).
 
 ![Routed top level](doc/images/tolosar_trf_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been through whole sign-off runs; what is still
-open is listed in `signoff/pending` and under "Open" below.
+**Status: signed off at both levels.** A whole run of the sign-off command gave SIGNOFF PASS for `trf_port` and
+then for `tolosar_trf` (which requires the partition's passing run), and the project's own checks, the four-state
+reset check and the scan shift simulation all passed, on commit 9559014. `signoff/pending` is empty.
 
 ## Targets and results
 
-Layout figures are from commit bf793ff (route-2 partition, top with the joined supply grid); the runs are recorded
-in `runs/`. Sign-off figures come from the sign-off command, the others from the project's checks (`make checks`)
-unless the row says otherwise.
+All figures are from commit 9559014: sign-off figures from the whole runs recorded in `runs/signoff-2.rst` and
+`runs/signoff.csv`, the others from the project's checks (`make checks`) on the same layouts.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | port throughput (`bench_port_rate_permille`) | >= 1000 | 1000 | sign-off bench, workload run |
 | readout rate (`bench_readout_rate_permille`) | >= 1000 | 1000 | sign-off bench, workload run |
 | freeze latency (`bench_freeze_latency_cycles`) | <= 12 cycles | 9 | sign-off bench, workload run |
-| setup, slow corner, `trf_port` | >= 0 | +0.323 ns | sign-off, signoff-1 |
-| hold, fast corner, `trf_port` | >= 0 | +0.076 ns | sign-off, signoff-1 |
-| setup / hold, top timed flat with its partitions, func, slow | >= 0 | +0.330 / +0.289 ns | checks |
-| setup / hold, flat, func, fast | >= 0 | +2.363 / +0.038 ns | checks |
-| setup / hold, flat, shift, slow and fast | >= 0 | +1.755 / +0.038 ns worst | checks |
-| insertion delay clk_src / clk_div2 / clk_div4, slow | <= 5.1 ns | 3.35 / 3.27 / 3.17 ns | checks |
-| insertion split, top / partition, slow | 2.0 / 2.8 ns | 1.02 / 2.29 ns | checks |
+| setup, slow / hold, fast, `trf_port` | >= 0 | +0.323 / +0.076 ns | sign-off |
+| setup, slow / hold, fast, `tolosar_trf` (partition by its views) | >= 0 | +0.412 / +0.106 ns | sign-off |
+| setup / hold, top timed flat with its partitions, func, slow | >= 0 | +0.334 / +0.292 ns | checks |
+| setup / hold, flat, func, fast | >= 0 | +2.393 / +0.053 ns | checks |
+| setup / hold, flat, shift, worst of both corners | >= 0 | +1.764 / +0.053 ns | checks |
+| insertion delay clk_src / clk_div2 / clk_div4, slow | <= 5.1 ns | 3.33 / 3.22 / 3.12 ns | checks |
+| insertion split, top / partition, slow | 2.0 / 2.8 ns | 0.98 / 2.29 ns | checks |
 | skew per domain in each partition, slow | <= 0.6 ns | 0.20 ns worst | checks |
-| skew across levels, clk_src / clk_div2 / clk_div4, slow | <= 0.8 ns | 0.27 / 0.11 / 0.03 ns | checks |
-| related-clock skew at crossing flops inside u_port0..3, slow | <= 0.6 ns | 0.120 / 0.142 / 0.127 / 0.124 ns | checks |
-| the same, fast | <= 0.6 ns | 0.042 / 0.050 / 0.045 / 0.043 ns | checks |
-| crossings between u_port0..3 and the top, slow | <= 0.8 ns | 0.248 / 0.259 / 0.251 / 0.251 ns | checks |
-| the same, fast | <= 0.8 ns | 0.128 / 0.131 / 0.120 / 0.121 ns | checks |
+| skew across levels, clk_src / clk_div2 / clk_div4, slow | <= 0.8 ns | 0.26 / 0.07 / 0.02 ns | checks |
+| related-clock skew at crossing flops in u_port0..3, slow | <= 0.6 ns | 0.123 / 0.130 / 0.139 / 0.126 ns | checks |
+| the same, fast | <= 0.6 ns | 0.043 / 0.045 / 0.049 / 0.044 ns | checks |
+| crossings between u_port0..3 and the top, slow | <= 0.8 ns | 0.248 / 0.261 / 0.245 / 0.257 ns | checks |
+| the same, fast | <= 0.8 ns | 0.111 / 0.115 / 0.107 / 0.111 ns | checks |
 | channel-table SRAM clock lead over its read registers | about 0.4 ns | 0.43 to 0.44 ns | flow report |
 | utilization of the partitions | 62% | 63.0% | checks |
 | channels between partitions | <= 40 um | 20 um | checks |
 | keep-out 200 x 200 um | nothing inside | 5.1 um clear at both levels | checks |
-| static IR drop, partition / top | <= 1.5% each | 0.088% / 0.109% | sign-off (estimates: partition power in the top from Liberty) |
-| DRC and LVS, partition | clean | clean (main and extra rules) | sign-off, signoff-1 |
-| mutants, top bench | 85% / 70% | 90% / 85% | sign-off, CI |
-| cells, four partitions and the top | about 133,000 | 120,597 at 18 comparators | synth-2 |
+| static IR drop, partition / top | <= 1.5% each | 0.095% / 0.112% | sign-off (estimates: SRAM and partition power from Liberty) |
+| DRC and LVS | clean | clean at both levels (partition with the extra rules, top without) | sign-off |
+| coverage, lines / branches | 90% | 99.4% / 98.2% | sign-off, top |
+| mutants, top / partition draw | 85% / 70% | top 90% / 85%, partition 93% / 80% | sign-off |
+| cells, four partitions and the top | about 133,000 | 120,597 synthesized at 18 comparators | synth-2 |
 | outline | 3:2 | 3832.20 x 2554.80 um | flow |
 
-The RTL commit proposed for freeze is the one this README stands at. The outline that the plan's derivation gives
-at 62% partition utilization is 3832.20 x 2554.80 um.
+The RTL of commit 9559014 is proposed for freeze. The outline that the plan's derivation gives at 62% partition
+utilization is 3832.20 x 2554.80 um.
 
 ## Closed and open
 
 Closed: the specification, the reference model and its cross-check against the RTL, the RTL at full size, the
 testbench with the review's cases, the constraints by mode, the flow from synthesis to GDS at both levels, the scan
-chains with their shift simulation, equivalence of the final netlists, the four-state reset check and the project's
-sign-off checks, which all meet their limits.
+chains with their shift simulation, equivalence of the final netlists, the four-state reset check, the project's
+sign-off checks and a passing sign-off of both levels.
 
-Open:
+Open and unchecked, as written in `runs/signoff-2.rst`:
 
-- No whole sign-off run has yet passed at either level. The partition's last whole run passed every check but the
-  bench-based ones, which could not build a bench that was being edited; those passed when run again, except the
-  mutants of the partition's own draw (see `signoff/pending`). The top's whole run is recorded in `runs/`.
-- The flat hold margin at the fast corner is small (+0.038 ns).
+- The top's DRC ran without the kit's extra rules, as at a release (the partition's ran with them). The strict
+  antenna deck of the closing notes was not run on the top's GDS.
+- The flat hold margin at the fast corner is small (+0.053 ns).
+- Power and IR rest on the SRAMs' Liberty and on the partition's Liberty at the top, so they are estimates.
+- Six partition mutants and three top mutants survive (listed in the sign-off reports); the bars are met.
+- Clock-path slew is not limited in the constraints, so no project check measures it; sign-off's typical-corner
+  clock-pin slew check passes.
+- The hand-off SDCs source the sign-off command's helper for the port budgets.
 
 ## Building and testing
 
