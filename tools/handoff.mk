@@ -125,3 +125,7 @@ $(EQUIVALENCE_DIR_$(1))/passed: $(EQUIVALENCE_NETLIST_$(1)) tools/eqcheck_final_
 	touch $$@
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call EQUIVALENCE_LEVEL,$(level))))
+
+# EQUIVALENCE OF BOTH NETLISTS OF EACH LEVEL
+.PHONY: equivalence
+equivalence: eqcheck eqcheck-final
