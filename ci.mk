@@ -27,7 +27,7 @@ ci-early: ci-flow
 		--out build/signoff/ci_tolosar_trf_layout
 
 ci-layout: ci-flow
-	$(MAKE) check-layout scan-shift checks eqcheck eqcheck-final
+	$(MAKE) check-layout scan-shift checks equivalence
 
 ci-tests: ci-layout
 	python3 -m pytest -q tests
