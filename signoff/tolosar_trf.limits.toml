@@ -90,3 +90,7 @@ min = 1000
 [[goal]]
 figure = "bench_freeze_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 9450000

@@ -26,3 +26,7 @@ name = "clk_div2"
 modes = ["func"]
 period_ns = 12.9032
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2030000
