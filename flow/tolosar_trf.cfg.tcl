@@ -7,7 +7,6 @@ set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set blocks {trf_port}
 
 # FLOORPLAN
-set strip_least 400.0             ;# merge SRAM column, halo and the merge logic beside it
 set signal_layers Metal2-TopMetal1
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 

@@ -11,7 +11,7 @@ set strip_width [expr {$die_width - $probe_strip_width - $band_width - $channel_
 puts [format "die %.2f x %.2f um, probe strip %.2f um, bands %.2f x %.2f um, strip %.2f um wide east of a channel" \
   $die_width $die_height $probe_strip_width $band_width $band_height $strip_width]
 if {$strip_width < $strip_least} {
-  error "the strip is narrower than $strip_least um: raise the die height in the outline"
+  error "the strip is narrower than $strip_least um: the partition's band is wider than its core area asks for"
 }
 lassign $core_margin margin_x margin_y
 

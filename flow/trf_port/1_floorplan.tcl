@@ -24,14 +24,22 @@ foreach master_name [list $channel_table $trace_buffer] {
 }
 
 # BAND
+# The blockage is the keep-out grown by its margin, wherever the outline puts it.
+set blockage_side [expr {$keepout_size + 2 * $keepout_margin}]
+set core_area [expr {$cell_area * $growth / $utilization + $reserved_area + $blockage_side * $blockage_side}]
+set_outline [solve_band_rows $core_area]
+set channel [open $band_file w]
+puts $channel "# Written by the partition's floorplan stage from its core area of [format %.0f $core_area] um2"
+puts $channel "set band_rows $band_rows"
+close $channel
+
 lassign $partition_blockage blockage_x0 blockage_y0 blockage_x1 blockage_y1
-set blockage_area [expr {($blockage_x1 - $blockage_x0) * ($blockage_y1 - $blockage_y0)}]
-set core_area [expr {$cell_area * $growth / $utilization + $reserved_area + $blockage_area}]
 lassign $core_margin margin_x margin_y
-set core_height [expr {$band_height - 2 * $margin_y}]
-set band_width [expr {ceil(($core_area / $core_height + 2 * $margin_x) / $site_width) * $site_width}]
-puts [format "band %.2f x %.2f um for %.0f um2 of cells with scan flops and %.0f um2 of core" \
-  $band_width $band_height $cell_area $core_area]
+set band_width [band_width_for $core_area $band_height]
+puts [format "band %.2f x %.2f um (%d rows) for %.0f um2 of cells with scan flops and %.0f um2 of core" \
+  $band_width $band_height $band_rows $cell_area $core_area]
+puts [format "die %.2f x %.2f um, strip %.2f um east of the bands" \
+  $die_width $die_height [strip_width_for $core_area $band_rows]]
 
 # The band must reach past the keep-out far enough for the drain and configuration logic.
 set least_width [expr {ceil(($blockage_x1 + $east_room + $margin_x) / $site_width) * $site_width}]
