@@ -6,6 +6,11 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CLOCK TRANSITION
+# The trees aim at 0.2 ns at the sinks at the slow corner. The limit on every pin of a tree keeps the
+# fifth of it that the router holds back for extraction.
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # MODE
 # Shift: test mode selects the reset bypass and opens the divider gates, scan enable opens the
 # other gates and selects the chains

@@ -8,6 +8,11 @@ create_clock -name clk_div2 -period 12.9032 -waveform {0 3.2258} [get_ports clk_
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# CLOCK TRANSITION
+# The trees aim at 0.2 ns at the sinks at the slow corner. The limit on every pin of a tree keeps the
+# fifth of it that the router holds back for extraction.
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
