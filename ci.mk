@@ -9,9 +9,9 @@ CI_JOBS := 12
 ci: ci-function ci-flow ci-early ci-layout ci-tests
 
 ci-function:
-	signoff run signoff/trf_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	signoff run signoff/trf_port.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out build/signoff/ci_trf_port_function
-	signoff run signoff/tolosar_trf.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	signoff run signoff/tolosar_trf.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out build/signoff/ci_tolosar_trf_function
 
 ci-flow:
