@@ -32,7 +32,7 @@ The design is one hardened port partition, placed four times, under a top level.
 The partition's units, in data-flow order:
 
 - ``port_ingress`` registers each 128-bit beat on ``clk_div2`` and splits it into one transaction per core cycle.
-- ``comparator_bank`` holds ``COMPARATORS`` comparators (16), each a masked 64-bit compare and a 24-bit address range.
+- ``comparator_bank`` holds ``COMPARATORS`` comparators (18), each a masked 64-bit compare and a 24-bit address range.
   It gives the match vector to the trigger sequencer and the rank to the ranker.
 - ``ranker`` drops records by rank as the word queue fills, and counts what it drops.
 - ``compressor`` encodes each record against the channel table (256 x 64 bits in the two 2P SRAMs) and keeps the
@@ -225,16 +225,21 @@ buffer and the top has no free layer over a band. The top's own logic and the me
 east edge, with ``clock_unit`` and ``trigger_sequencer`` at its middle so that the four partitions are at nearly equal
 distance.
 
-The floorplan scripts derive every size from one set of numbers (the die height goal, the channel width, the 3:2
-ratio, the keep-out and the core margins) and from the netlist:
+The floorplan scripts derive every size from the channel width, the 3:2 ratio, the keep-out, the core margins, the
+least width of the top's strip and the netlist. No size is set by hand:
 
-- The band height is a quarter of the die height less the three channels, rounded down to whole rows.
-- The band width follows from the partition's core area, which is the scan netlist's cell area grown by 20% for the
-  tree, hold and repair buffers and divided by 62%, plus the two SRAM rows with their halos and the blockage.
-- The die width is 1.5 times the die height. What is left east of the bands is the top's strip, which must hold a
-  column of merge SRAMs beside the top's logic (at least 400 um).
+- The partition's core area is the scan netlist's cell area grown by 12% for the tree, hold and repair buffers
+  (measured in route-1) and divided by 62%, plus the two SRAM rows with their halos and the blockage.
+- For a band of a given number of rows, the band width is that core area over the core height, with the margins,
+  rounded up to whole sites. The die height is four bands and three channels, and the die width is 1.5 times the
+  die height.
+- What is left east of the probe strip, the bands and one channel is the top's strip. It must hold an upright merge
+  SRAM (219.77 um), its 20 um halo and a column of the top's logic beside it, at least 400 um in all.
+- A lower band is a wider one, so the strip shrinks with the height. The band takes the fewest rows that leave the
+  strip its least width. The partition's floorplan stage solves it and writes it for every later stage of both
+  levels.
 
-With the netlists of the run in the README, this gives:
+With the netlists and layouts of the run in the README, this gives:
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +247,20 @@ With the netlists of the run in the README, this gives:
    * - item
      - size (um)
    * - die
-     - 3832.20 x 2554.80
+     - 3741.48 x 2494.32 (9.33 mm2)
    * - band (each partition)
-     - 3345.12 x 623.70, at x = 45.6
+     - 3274.08 x 608.58 (161 rows, 1.99 mm2), at x = 45.6
    * - band origins (y)
-     - ``u_port0`` 1931.10, ``u_port1`` 1287.40, ``u_port2`` 643.70, ``u_port3`` 0
+     - ``u_port0`` 1885.74, ``u_port1`` 1257.16, ``u_port2`` 628.58, ``u_port3`` 0
    * - east strip
-     - 421.48 wide
+     - 401.80 wide
    * - keep-out
-     - 2316.1 to 2516.1 (x), 1477.4 to 1677.4 (y), inside ``u_port1``
+     - 2270.74 to 2470.74 (x), 1447.16 to 1647.16 (y), inside ``u_port1``
    * - blockage in every partition
-     - 2265.5 to 2475.5 (x), 185.0 to 395.0 (y) in band coordinates
+     - 2220.14 to 2430.14 (x), 185.0 to 395.0 (y) in band coordinates, 844 um from the band's east edge
+
+One row less would leave the strip 358 um wide. The locked die-area goals (9,450,000 um2 for the top and 2,030,000
+um2 for the partition) allow about one row more than the solution.
 
 The plan's first estimate of 3.3 x 2.2 mm left no room for the strip, so the die is taller. The process monitor
 keep-out falls inside ``u_port1``. A top strip wide enough to hold it would add about 2.5 mm2 of empty die, so every
@@ -264,6 +272,183 @@ north edge, both facing the compressor and packer logic between them, and both e
 because a closer row crowded the wires round its corners. The register on each SRAM output is placed at its pin.
 The comparator bank and the ingress take the west part of the band, and the drain, trigger and configuration logic
 sits near the east edge.
+
+Size
+----
+
+The requirements estimated about 27,000 cells and 1.3 mm2 for each partition and about 25,000 cells for the top's
+own logic, or about 6.3 mm2 in all. We measured both levels on the synthesized netlists of commit 9559014, the inputs
+that signoff-2 signed off. ``flow/unit_cells.py`` divides a flat netlist by unit, with cell sizes from the cell LEF.
+A register, clock gate or SRAM belongs to the unit in its instance name. Logic goes with the unit whose registers it
+feeds, and logic that feeds several units (resets, enables and buses, 232 cells in the partition and 27 in the top)
+goes with the unit whose registers drive most of it. Areas are those of the scan netlist, in which every flop is
+its scan twin, and the SRAMs are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - ``port_ingress``
+     - 527
+     - 331
+     - 23,141
+   * - ``comparator_bank``
+     - 5,013
+     - 283
+     - 67,735
+   * - ``port_config``
+     - 7,047
+     - 3,429
+     - 256,689
+   * - ``ranker``
+     - 93
+     - 70
+     - 4,656
+   * - ``event_counter`` (six, in the ranker)
+     - 881
+     - 204
+     - 19,209
+   * - ``compressor``
+     - 2,899
+     - 736
+     - 66,354
+   * - ``packer``
+     - 2,391
+     - 265
+     - 35,905
+   * - ``trace_buffer``
+     - 1,675
+     - 349
+     - 34,221
+   * - ``word_queue`` (in the trace buffer)
+     - 9,161
+     - 2,192
+     - 201,569
+   * - ``reset_sync`` and the partition's input registers
+     - 60
+     - 53
+     - 3,427
+   * - ``trf_port`` in all
+     - 29,747
+     - 7,912
+     - 712,907
+   * - ``clock_unit`` (root, phase counter, reset synchronizers)
+     - 22
+     - 13
+     - 960
+   * - ``clock_unit`` gate groups (five, with 11 clock gates)
+     - 17
+     - 6
+     - 720
+   * - ``apb_slave``
+     - 1,350
+     - 388
+     - 33,051
+   * - ``top_registers``
+     - 1,423
+     - 315
+     - 29,519
+   * - ``trigger_sequencer``
+     - 550
+     - 126
+     - 11,919
+   * - ``timestamp``
+     - 421
+     - 290
+     - 19,659
+   * - ``merge_buffer``
+     - 1,139
+     - 264
+     - 24,625
+   * - tie cell and buffers on scan outputs 16 to 18, before stitching
+     - 4
+     - 0
+     - 29
+   * - ``tolosar_trf`` in all, synthesized
+     - 4,926
+     - 1,402
+     - 120,482
+   * - probe buffers, added at the pin stage
+     - 524
+     - 0
+     - 4,754
+
+The partition has 29,747 cells, 10% over the estimate. The first synthesis (synth-1) gave 27,631 at 16 comparators.
+Since then synth-2 set 18 comparators and split the counters, and the configuration read was pipelined. Two units
+take 64% of the area, because both keep their state in flops: ``port_config`` holds 180 configuration bits for each
+of the 18 comparators, and the word queue holds 16 words of 128 bits.
+
+The top has 4,926 cells, a fifth of the estimate. The requirements give no breakdown of the 25,000, so we cannot say
+which part of it the top lacks. Every unit of the top is in the netlist, and equivalence with the RTL holds. No
+transaction data reaches the top, because comparison, compression and buffering are all in the partitions, and the
+top sees only their match vectors and drained words. Its only store of data, the merge buffer's 512 words of 64
+bits, is the two SRAMs (301,300 um2). The rest is control, registers and the trigger logic, and the APB slave and
+the top registers take half of it. Layout adds the probe buffers, port buffers, clock trees and repair, and the
+routed top holds 8,172 cells (ties included, fill and antenna diodes left out), still a third of the estimate. The
+design comes to 123,914 synthesized cells against about 133,000.
+
+The partition's band follows from its core area, which the floorplan script prints as 1,906,261 um2 for 712,907 um2
+of cells with scan flops. The 3:2 ratio ties the die's width to its height, which is four bands and three channels.
+The width must hold the 45.6 um probe strip, a band, the 20 um channel east of the bands and the top's strip of at
+least 400 um. The band's area changes little with its height, so a lower band is a wider one, and the lowest band
+that leaves the strip 400 um is 161 rows (608.58 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - area (mm2)
+   * - standard cells with scan flops
+     -
+     - 0.713
+   * - the same, grown by 12% for tree, hold and repair buffers, at 62% utilization
+     -
+     - 1.288
+   * - channel-table row (two SRAMs, 20 um gap, 20 um halos)
+     - 1465.66 x 156.97
+     - 0.230
+   * - trace-buffer row (the same)
+     - 1628.96 x 211.34
+     - 0.344
+   * - blockage
+     - 210 x 210
+     - 0.044
+   * - core
+     -
+     - 1.906
+   * - band, with the core margins and rounded to whole sites
+     - 3274.08 x 608.58
+     - 1.993
+   * - four bands
+     -
+     - 7.970
+   * - three channels between the bands
+     - 3274.08 x 20
+     - 0.196
+   * - probe strip
+     - 45.60 x 2494.32
+     - 0.114
+   * - channel and top's strip east of the bands
+     - 421.80 x 2494.32
+     - 1.052
+   * - die
+     - 3741.48 x 2494.32
+     - 9.332
+
+The partition's logic alone, grown and at 62%, takes 1.29 mm2, which is the whole of the estimate. The SRAM rows add
+0.57 mm2, of which the macros are 0.49 mm2, and the blockage and the core margins another 0.13 mm2. Against the
+requirements' 6.3 mm2, the four bands take 2.77 mm2 more than four times 1.3 mm2, the channels and the probe strip
+add 0.31 mm2, and the column east of the bands takes 1.05 mm2, close to the 1.1 mm2 that the estimate leaves for the
+top. The strip is 1.80 um over its minimum, and one row less per band would leave it 358 um. At 165 rows, the height
+of signoff-2, the same core gives bands of 3192.00 x 623.70 um and a die of 3832.20 x 2554.80 um (9.79 mm2), with a
+strip of 574.60 um.
+
+The growth of 12% was measured in route-1. The routed partition of these netlists holds 808,393 um2 of cells (fill and
+antenna diodes left out), 13.4% over the scan netlist, and the checks measure 63.0% utilization.
 
 Clock trees
 -----------
@@ -278,6 +463,13 @@ registers.
 Inside a partition the trees grow from the east-edge clock pins and run west along the band, around the blockage.
 ``clk_div2`` is delayed at its pin until its mean latency equals that of ``clk_src``. The two channel-table SRAMs are
 hung on their read registers' branch, higher up, so that they lead those registers by 0.40 to 0.45 ns.
+
+The trees of both levels are built for a transition of 0.2 ns at the sinks at the slow corner, which the tree builder
+takes as its target. The router keeps 20% of every slew and load limit back for extraction, so the constraints limit
+the transition on every pin of a clock path to 0.2 / 0.8 = 0.25 ns (``set_max_transition -clock_path``) in both modes.
+The limit counts at every pin of every tree: buffers, clock gates, register and SRAM clock pins and, at the top, the
+partitions' clock pins. The project's checks read the slew at each of them on the final layouts, at both corners and
+in both modes, and fail where one is over.
 
 Power
 -----
