@@ -11,22 +11,24 @@ all: layout gds images check-layout
 
 
 # PICTURES
-# Drawn by OpenROAD from the placed DEF, since the layout's own database stays with the tool that made it.
+# Drawn by OpenROAD from the DEFs after the clock tree and after the finish, since the layout's own database
+# stays with the tool that made it. Highlights and labels need the GUI, which runs offscreen.
 IMAGE_WIDTH := 1000
+IMAGE_LOGS = build/$*/logs
 images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 doc/images/tolosar_trf_placed.png doc/images/tolosar_trf_routed.png: build/trf_port/trf_port.lef
-doc/images/%_placed.png: build/%/7_detail.def flow/picture.tcl flow/%.cfg.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
-		openroad -no_splash -no_init -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
-		|| { tail -20 build/$*/logs/picture.log; exit 1; }
+doc/images/%_placed.png: build/%/8_clock.def flow/picture.tcl flow/%.cfg.tcl
+	@mkdir -p $(@D) $(IMAGE_LOGS)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_VIEW=placed DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
+		openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(IMAGE_LOGS)/picture.log 2>&1 \
+		|| { tail -20 $(IMAGE_LOGS)/picture.log; exit 1; }
 
 doc/images/%_routed.png: build/%/final.def flow/picture.tcl flow/%.cfg.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
-		openroad -no_splash -no_init -exit flow/picture.tcl > build/$*/logs/picture_routed.log 2>&1 \
-		|| { tail -20 build/$*/logs/picture_routed.log; exit 1; }
+	@mkdir -p $(@D) $(IMAGE_LOGS)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_VIEW=routed DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
+		openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(IMAGE_LOGS)/picture_routed.log 2>&1 \
+		|| { tail -20 $(IMAGE_LOGS)/picture_routed.log; exit 1; }
 
 # GDS
 # KLayout streams each level's final DEF with the kit's cell and SRAM layouts, and the top with the
