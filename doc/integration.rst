@@ -1,51 +1,148 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``tolosar_trf``. The ports and registers are specified in the interface
-note (Tolosar-TRF interface); here we cover what the chip must give the block and what it gets back.
+Tolosar-TRF goes onto the trace-capture chip as one hard block, ``tolosar_trf``, which holds four copies of the port
+partition ``trf_port`` (``u_port0`` to ``u_port3``) beside the top's own logic and merge SRAMs. These notes give the
+chip team what it needs to place the block, power it, clock and reset it, and time it. Ports and registers are
+specified in the interface note (Tolosar-TRF interface).
+
+Every coordinate, size and hash in these notes is in Figures of the current layout at the end. Those figures are
+printed from the layout and the hand-off, and they are printed again after every layout run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
+``make handoff`` builds the views from the routed layouts into ``build/handoff``. Its ``manifest.txt`` names the
+commit, the layouts and the hash of every view.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``tolosar_trf.gds`` (partitions, SRAMs and cells merged)
+     - files
+   * - layout, with the partitions, SRAMs and cells merged
+     - ``tolosar_trf.gds``
    * - abstract
      - ``tolosar_trf.lef``
-   * - timing, one file per corner
+   * - timing views of the block
      - ``tolosar_trf_slow.lib``, ``tolosar_trf_typical.lib``, ``tolosar_trf_fast.lib``
-   * - netlist
-     - ``tolosar_trf.v`` and ``trf_port.v``
+   * - netlists
+     - ``tolosar_trf.v``, ``trf_port.v``
+   * - timing views of the partition, for the top's netlist
+     - ``trf_port_slow.lib``, ``trf_port_typical.lib``, ``trf_port_fast.lib``
    * - parasitics
-     - ``tolosar_trf_slow.spef``, ``tolosar_trf_fast.spef`` and the same for ``trf_port``
+     - ``tolosar_trf_CORNER.spef`` and ``trf_port_CORNER.spef`` for each corner
    * - constraints
      - ``tolosar_trf.func.sdc``, ``tolosar_trf.shift.sdc``
 
-The timing views are written with one corner loaded per session, from constraints without a driving cell, so each
-view has its own corner's clock-to-output.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The netlists leave out
+fill, antenna diodes, taps and end caps. The parasitics come from OpenROAD's extraction with the kit's nominal rules.
+The slow corner has 12% more wire capacitance and the fast corner 12% less, as sign-off reads them.
 
-Clocks and resets
------------------
+Each timing view is written in a session with its own corner alone, from the constraints without driving cells and
+with the test pins free. The views hold timing only, without power. Sign-off's power and static drop figures are
+estimates, because the SRAMs' power and, at the top, the partitions' power come from Liberty.
 
-- ``clk_src`` (155 MHz) enters on the east edge and is the only related clock the chip provides. The block makes
-  ``clk_div2`` and ``clk_div4`` itself. Insertion from the ``clk_src`` pin to the registers is at most 5.1 ns.
-- ``pclk`` (50 MHz) is asynchronous to ``clk_src``.
-- ``rst_n`` and ``presetn`` are asynchronous, active low, with the minimum lengths of the interface note. Both
-  clocks must run while either reset is low.
-- After every ``rst_n``, the probe receiver and the host bridge must find the divided edges from ``probeN_phase`` and
-  ``readout_phase``. The block may start on either of two ``clk_src`` phases, and transfers start only after 4
-  phase changes.
+The constraints read in a plain timing session with nothing but the hand-off and the kit, and their clocks are
+propagated. Each port budget is written as a delay with its clock and a reference pin. The reference pin is the clock
+pin of the top's register whose clock arrival is nearest the mean arrival at every corner, so the budget counts from
+the mean arrival, as sign-off counts it. Sign-off picks that register for each corner on its own, which moves a
+port's slack by a few picoseconds at most.
+
+Placement
+---------
+
+The block is a rectangle with its origin at the south-west corner. Probe pins are on the west edge, each level with
+the partition that it serves, and readout, APB, clock and reset pins on the east edge. The cross-trigger pins are at
+the north end of the top's strip and the test pins on the south edge, both east of the partitions. The table Pins
+gives the layer and span of each group.
+
+The block routes its signals up to TopMetal1, and the abstract blocks Metal1 to TopMetal1 over the whole block except
+the keep-out. TopMetal2 is left free for the chip.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is left for the chip's process monitor. Inside it the block has no cell and no metal on any layer from
+Metal1 to TopMetal2, and the abstract leaves it open on every layer. The partition that lies under it keeps a
+slightly larger blockage on its own layers, and the other three partitions carry the same blockage unused.
+
+Power
+-----
+
+VDD and VSS are pins on TopMetal1 straps that run the height of the block. The straps of the partitions and of the
+top share one width and pitch, counted from the west edge, so that the chip's TopMetal2 can cross all of them alike.
+The chip feeds the block with TopMetal2 stripes across the straps and TopVia2 down to them. The straps stop round
+the keep-out.
+
+The block's own static drop is held to 1.5% in each partition and 1.5% in the top, measured with ideal supplies on
+the straps. The chip's drop down to the straps comes on top of that.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk_src``
+     - 6.4516 ns
+     - east pin, from the chip
+   * - ``clk_div2``
+     - 12.9032 ns
+     - made inside from ``clk_src`` by clock gates
+   * - ``clk_div4``
+     - 25.8064 ns
+     - made inside from ``clk_src`` by a clock gate
+   * - ``pclk``
+     - 20 ns
+     - east pin, from the chip, asynchronous to ``clk_src``
+
+The block's trees start at its pins. The chip balances the ``clk_src`` pin against the chip's other ``clk_src`` sinks
+with the insertion in Clock insertion. The timing views give the same delays as their clock-tree paths. The
+constraints limit the transition on every pin of the clock paths to 0.25 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - all logic on ``clk_src``, ``clk_div2`` and ``clk_div4``, and the divider phase
+     - 16 ``clk_src`` cycles and 4 ``pclk`` cycles, with both clocks running
+   * - ``presetn``
+     - the APB logic on ``pclk``
+     - 4 ``pclk`` cycles and 4 ``clk_src`` cycles, with both clocks running
+
+Both resets are active low, assert asynchronously and are released through synchronizers inside the block. The two
+are independent, and the interface asks for no order between them. Each clears only its own domain, so both must be
+asserted after power-up. An APB access that starts while the core is still in reset ends with ``apb_slverr`` and has
+no effect, so the host waits for ``rst_n`` to be released before it programs the block.
+
+Phase alignment after ``rst_n``
+-------------------------------
+
+The divided clocks stop in reset and start a fixed number of cycles after the release, which may fall on either of
+two ``clk_src`` edges. The neighbours therefore find the phase from the block's outputs after every ``rst_n``:
+
+- Every phase output is 0 until its first change, which comes within 16 ``clk_src`` cycles of the release.
+- The four ``probeN_phase`` outputs change together on every second ``clk_src`` edge, the half-rate edges.
+- ``readout_phase`` changes on every fourth edge, each time together with the ``probeN_phase`` outputs.
+- ``probeN_ready`` and ``readout_valid`` stay 0 until their phase output has changed 4 times, so the neighbours align
+  their transfers to those edges before the first one.
+
+The phase holds until the next ``rst_n``. ``presetn`` does not move it.
 
 Port timing
 -----------
 
-Every budget counts from the mean clock arrival at the port's registers, as the chip's budgets do.
+Each budget is the time outside the block, counted from the mean clock arrival at the port's registers.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +150,10 @@ Every budget counts from the mean clock arrival at the port's registers, as the 
    * - interface
      - clock
      - outside the block
-   * - probe ingress (inputs and outputs)
+   * - probe ingress, inputs and outputs
      - ``clk_div2``
      - 5.2 ns
-   * - phase outputs, sampled by the neighbours
+   * - phase outputs, also sampled by the neighbours
      - ``clk_src``
      - 3.2 ns
    * - readout
@@ -68,31 +165,326 @@ Every budget counts from the mean clock arrival at the port's registers, as the 
    * - cross-trigger
      - ``clk_src``
      - 3.2 ns
-   * - test pins in shift mode
-     - 40 ns clocks
+   * - test pins in shift mode, scan chain 18 on ``pclk``
+     - ``clk_src``, ``pclk`` at 40 ns
      - 10 ns
 
-Ports are driven by a cell no stronger than ``sg13g2_buf_2`` and load 15 fF in sign-off.
+The budgets hold for inputs driven by ``sg13g2_buf_2`` or a stronger cell and for outputs loaded with at most 15 fF.
+``rst_n`` and ``presetn`` have no budget.
 
-Floorplan, keep-out and layers
-------------------------------
+What the timing views leave out
+-------------------------------
 
-The outline is a 3:2 rectangle. Probe pins are on the west edge, readout, APB, clocks and resets on the east edge,
-cross-trigger on the north edge and test pins on the south edge, east of the partition bands. The chip's process
-monitor keep-out (200 x 200 um, centred 500 um east and 300 um north of the outline's centre) is free of cells and
-metal on every layer up to TopMetal2. The block routes up to TopMetal1. TopMetal2 is the chip's, apart from the
-keep-out.
+A timing view holds only what is seen at the pins. OpenROAD's ``write_timing_model`` cannot keep the APB handshake
+bounds, because they constrain paths between two clocks inside the block, and Liberty has no place for an exception
+that no pin carries. The views therefore differ from the block's constraints as follows.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-VDD and VSS are on TopMetal1 straps. The chip feeds them from TopMetal2 over the straps. The block's share of the
-static drop limit is 1.5% in each partition and 1.5% in the top, so the chip must keep its own drop to the block's
-straps within what is left of its budget.
+   * - constraint of the block
+     - in the views
+     - direction of the error
+     - what the chip does
+   * - APB handshake bounds (``set_max_delay 6.4516 -ignore_clock_latency`` and ``set_false_path -hold`` between
+       ``pclk`` and ``clk_src``, both ways)
+     - left out. They bound only paths between registers inside the top, and none of those paths starts or ends at
+       a port.
+     - none at the pins, since no arc of the views lies under them. The crossings themselves are not in the views.
+     - nothing when it times by the views. The crossings are closed at the block's sign-off, and because the bound
+       ignores clock latency, no chip clock tree can change them.
+   * - divided clocks ``clk_div2`` and ``clk_div4``
+     - the arcs of the probe and readout pins refer to ``clk_src``
+     - pessimistic. A launch or capture is assumed on every ``clk_src`` edge, where the block allows two periods for
+       the probe pins and four for the readout pins.
+     - multicycle paths in ``clk_src`` periods, setup 2 and hold 1 for the probe pins and setup 4 and hold 3 for the
+       readout pins, with ``-end`` into the block and ``-start`` out of it. The phase outputs keep their single
+       ``clk_src`` cycle.
+   * - reset bounds (``set_max_delay`` from ``rst_n`` and ``presetn``, with ``set_false_path -hold``)
+     - setup arcs against ``clk_src`` and ``pclk``, which include the test-mode bypass to every register, and no
+       hold arc
+     - pessimistic in functional operation
+     - nothing beyond the minimum lengths of Resets, since both resets are released through synchronizers. The pins
+       may be set false.
+   * - case analysis of the functional mode
+     - not applied. The test pins are free, so the scan paths appear at the functional clock.
+     - pessimistic
+     - false paths on the test pins and scan ports in functional timing, since their arcs stay in the views
+
+A chip that times the block from its netlist instead reads the hand-off constraints with their exceptions. It must
+not replace the handshake bounds by asynchronous clock groups, which would leave the crossings unbounded. Nor can it
+time them as ordinary paths between the two clocks, because the periods have no common multiple and most of the
+crossings would then fail.
+
+Timing the block from its netlist
+---------------------------------
+
+A plain session reads, for one corner, the kit's Liberty of the cells and of ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+``trf_port_CORNER.lib``, ``tolosar_trf.v`` and the mode's SDC, and then ``tolosar_trf_CORNER.spef``. The SDC goes
+before the parasitics, so that the output loads are in place when the wires are read. Recovery, removal and clock
+gating checks are turned on, as at sign-off. For flat timing the session reads ``trf_port.v`` in place of the
+partition's timing view, and ``trf_port_CORNER.spef`` once for each of ``u_port0`` to ``u_port3`` with
+``read_spef -path``.
+
+Sign-off times the top with the partitions by their timing views, so the session above times the block as sign-off
+does.
+``make handoff-compare`` runs that session in OpenSTA for both modes at all three corners and compares the worst setup
+and hold slack with the figures of sign-off's report for the same layout (``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns``). Each must lie within 2%. The comparison refuses a report of another layout or
+constraints, and an SDC that does not stand alone.
 
 Test
 ----
 
-Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1 at 40 ns. There are 19 chains: 0 to 15 through the partitions,
-16 and 17 on the related clocks of the top, 18 on ``pclk``. ``test_mode`` must be 0 in functional operation. It
-selects every reset from its pin.
+Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at 40 ns. There are 19 chains. Chains 0 to 15
+run through the partitions, 16 and 17 hold the top's registers on the related clocks and 18 its ``pclk`` registers.
+``test_mode`` must be 0 in functional operation, where it selects every reset from its pin.
+
+.. figures: begin
+
+Figures of the current layout
+-----------------------------
+
+These figures come from the layouts and hand-off of commit 3c44dd2 with uncommitted changes. ``make handoff-figures`` prints
+them, and they are printed again after every layout run.
+
+The outline is 3741.48 x 2494.32 um, and every coordinate below counts from its south-west corner.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - interface
+     - pins
+     - span (um)
+     - shape (um)
+     - ports
+   * - west
+     - Metal3
+     - probe 0
+     - 131
+     - y 2073.54 to 2265.06
+     - 0.72 x 0.20
+     - ``probe0_data[127:0]``, ``probe0_phase``, ``probe0_ready``, ``probe0_valid``
+   * - west
+     - Metal3
+     - probe 1
+     - 131
+     - y 1444.80 to 1636.32
+     - 0.72 x 0.20
+     - ``probe1_data[127:0]``, ``probe1_phase``, ``probe1_ready``, ``probe1_valid``
+   * - west
+     - Metal3
+     - probe 2
+     - 131
+     - y 816.48 to 1008.00
+     - 0.72 x 0.20
+     - ``probe2_data[127:0]``, ``probe2_phase``, ``probe2_ready``, ``probe2_valid``
+   * - west
+     - Metal3
+     - probe 3
+     - 131
+     - y 187.74 to 379.26
+     - 0.72 x 0.20
+     - ``probe3_data[127:0]``, ``probe3_phase``, ``probe3_ready``, ``probe3_valid``
+   * - north
+     - Metal4
+     - cross-trigger
+     - 2
+     - x 3410.40 to 3476.64
+     - 0.20 x 0.72
+     - ``cross_trigger_in``, ``cross_trigger_out``
+   * - east
+     - Metal3
+     - readout
+     - 67
+     - y 1134.42 to 2109.66
+     - 0.72 x 0.20
+     - ``readout_data[63:0]``, ``readout_phase``, ``readout_ready``, ``readout_valid``
+   * - east
+     - Metal3
+     - APB
+     - 85
+     - y 15.54 to 1320.90
+     - 0.72 x 0.20
+     - ``apb_addr[15:0]``, ``apb_enable``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_sel``, ``apb_slverr``, ``apb_wdata[31:0]``, ``apb_write``
+   * - east
+     - Metal3
+     - clocks
+     - 2
+     - y 1197.42 to 1237.74
+     - 0.72 x 0.20
+     - ``clk_src``, ``pclk``
+   * - east
+     - Metal3
+     - resets
+     - 2
+     - y 1217.58 to 1263.78
+     - 0.72 x 0.20
+     - ``presetn``, ``rst_n``
+   * - south
+     - Metal4
+     - test
+     - 40
+     - x 3340.32 to 3724.32
+     - 0.20 x 0.72
+     - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``, ``test_mode``
+
+Supply straps
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - straps
+     - extent (um)
+   * - ``VDD``
+     - TopMetal1
+     - 2.20
+     - 75.60
+     - x 51.40 + n x 75.60; also at x 21.98
+     - 48
+     - y 0.00 to 2494.32
+   * - ``VSS``
+     - TopMetal1
+     - 2.20
+     - 75.60
+     - x 13.60 + n x 75.60
+     - 50
+     - y 0.00 to 2494.32
+
+Keep-out
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - south-west (um)
+     - north-east (um)
+     - size (um)
+     - blocked
+   * - 2270.74, 1447.16
+     - 2470.74, 1647.16
+     - 200.00 x 200.00
+     - cells, Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+
+The keep-out lies in ``u_port1``, which blocks cells and Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 from 2265.74, 1442.16 to 2475.74, 1652.16 um, 5.00 um round it. The other partitions carry the same blockage at the same place in their bands.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+From the ``clk_src`` pin to the latest register, as the project's checks measure it on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - fast
+     - limit
+   * - ``clk_src``
+     - 3.075 ns
+     - 1.267 ns
+     - <= 5.1 ns
+   * - ``clk_div2``
+     - 3.210 ns
+     - 1.321 ns
+     - <= 5.1 ns
+   * - ``clk_div4``
+     - 3.189 ns
+     - 1.337 ns
+     - <= 5.1 ns
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - MB
+     - sha256
+   * - ``tolosar_trf.gds``
+     - layout, partitions, SRAMs and cells merged
+     - 70.2
+     - 97c5202f7ced
+   * - ``tolosar_trf.lef``
+     - abstract
+     - 0.3
+     - 6e4845a552a9
+   * - ``tolosar_trf_slow.lib``
+     - timing view of the block
+     - 2.6
+     - 073efc06b882
+   * - ``trf_port_slow.lib``
+     - timing view of the partition, for the top's netlist
+     - 1.2
+     - 411fcb321479
+   * - ``tolosar_trf_typical.lib``
+     - timing view of the block
+     - 2.6
+     - 452db5842c35
+   * - ``trf_port_typical.lib``
+     - timing view of the partition, for the top's netlist
+     - 1.3
+     - 4f53940862d4
+   * - ``tolosar_trf_fast.lib``
+     - timing view of the block
+     - 2.5
+     - 5f86244deba5
+   * - ``trf_port_fast.lib``
+     - timing view of the partition, for the top's netlist
+     - 1.3
+     - 53d3ae6b3784
+   * - ``trf_port.v``
+     - netlist of the partition
+     - 6.0
+     - 9d4080ecbe88
+   * - ``trf_port_slow.spef``
+     - parasitics of each partition
+     - 49.4
+     - b57ddbb61e1d
+   * - ``trf_port_typical.spef``
+     - parasitics of each partition
+     - 49.4
+     - 36bcae4f37c2
+   * - ``trf_port_fast.spef``
+     - parasitics of each partition
+     - 49.4
+     - b43274aeb23d
+   * - ``tolosar_trf.v``
+     - netlist of the top
+     - 1.1
+     - 243d9040ec6e
+   * - ``tolosar_trf_slow.spef``
+     - parasitics of the top
+     - 11.0
+     - 602cad939435
+   * - ``tolosar_trf_typical.spef``
+     - parasitics of the top
+     - 11.0
+     - 0a8f52e8a7f8
+   * - ``tolosar_trf_fast.spef``
+     - parasitics of the top
+     - 11.0
+     - 4fa1a10589d9
+   * - ``tolosar_trf.func.sdc``
+     - constraints
+     - 0.3
+     - fd514fade2fb
+   * - ``tolosar_trf.shift.sdc``
+     - constraints
+     - 0.3
+     - 5e045a61cb35
+
+.. figures: end

@@ -22,15 +22,9 @@ source $platform_dir/setRC.tcl
 source $::env(PNR_HOOKS)
 
 # PARASITICS
-# The slow and fast views read the hand-off parasitics, scaled as sign-off reads them. The typical
-# view takes the nominal extraction.
-if {[info exists ::env(SPEF_IN)]} {
-  read_spef $::env(SPEF_IN)
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(SPEF_OUT)
-  read_spef $::env(SPEF_OUT)
-}
+# The hand-off parasitics of the view's corner, so that the view and a session that times the netlist
+# read the same wires.
+read_spef $::env(SPEF_IN)
 
 # TIMING VIEW
 # The port budgets count from the mean arrival of the routed clock trees, so the constraints are
