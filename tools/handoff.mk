@@ -4,58 +4,100 @@
 # rewrite them only on a change.
 HANDOFF := build/handoff
 HANDOFF_THREADS := 4
-HANDOFF_SPEF_CORNERS := slow fast
+HANDOFF_EXTRACT := openroad
+HANDOFF_MODES := func shift
 HANDOFF_LEFS_trf_port := $(foreach macro,$(SYNTH_MACROS),$(SYNTH_KIT)/sg13g2_sram/lef/$(macro).lef)
 HANDOFF_LEFS_tolosar_trf := $(HANDOFF_LEFS_trf_port) build/trf_port/trf_port.lef
 HANDOFF_ABSTRACT_trf_port :=
 HANDOFF_ABSTRACT_tolosar_trf := $(HANDOFF)/tolosar_trf.lef
-HANDOFF_FILES := tolosar_trf.gds tolosar_trf.lef $(foreach corner,$(LAYOUT_CORNERS),tolosar_trf_$(corner).lib) \
-	$(foreach level,$(LAYOUT_LEVELS),$(level).v $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(level)_$(corner).spef)) \
-	tolosar_trf.func.sdc tolosar_trf.shift.sdc
+HANDOFF_FILES := tolosar_trf.gds tolosar_trf.lef \
+	$(foreach corner,$(LAYOUT_CORNERS),tolosar_trf_$(corner).lib trf_port_$(corner).lib) \
+	$(foreach level,$(LAYOUT_LEVELS),$(level).v $(foreach corner,$(LAYOUT_CORNERS),$(level)_$(corner).spef)) \
+	$(foreach mode,$(HANDOFF_MODES),tolosar_trf.$(mode).sdc)
 
-.PHONY: handoff handoff-force eqcheck-final $(addprefix eqcheck-final-,$(LAYOUT_LEVELS))
+.PHONY: handoff handoff-force handoff-compare handoff-compare-bad handoff-figures test-handoff \
+	eqcheck-final $(addprefix eqcheck-final-,$(LAYOUT_LEVELS))
 
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+handoff: $(HANDOFF)/manifest.txt
 
-# NETLIST, ABSTRACT AND PARASITICS OF EACH LEVEL
+# The manifest names the commit, the layouts and every view with its hash.
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def)
+	{ echo "commit $$(git describe --always --dirty)"; sha256sum $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def); \
+		cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
+	mv $@.new $@
+
+# NETLIST AND ABSTRACT OF EACH LEVEL
 define HANDOFF_LEVEL
 build/$(1)/handoff/netlist.sha256: handoff-force build/$(1)/final.odb
 	@mkdir -p $$(@D)
-	@{ $(PNR) --version; sha256sum flow/handoff_netlist.tcl build/$(1)/final.odb; } > $$@.new
+	@{ $(PNR) --version; sha256sum flow/handoff_netlist.tcl flow/$(1).cfg.tcl $(LAYOUT_SHARED) build/$(1)/final.odb; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(HANDOFF)/$(1).v $(HANDOFF_ABSTRACT_$(1)) &: build/$(1)/handoff/netlist.sha256
 	@mkdir -p $(HANDOFF)
-	DB_IN=build/$(1)/final.odb NETLIST_OUT=$(HANDOFF)/$(1).v $(if $(HANDOFF_ABSTRACT_$(1)),LEF_OUT=$(HANDOFF_ABSTRACT_$(1))) \
+	LEVEL=$(1) DB_IN=build/$(1)/final.odb NETLIST_OUT=$(HANDOFF)/$(1).v $(if $(HANDOFF_ABSTRACT_$(1)),LEF_OUT=$(HANDOFF_ABSTRACT_$(1))) \
 		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/$(1)/handoff/netlist.log flow/handoff_netlist.tcl \
 		> /dev/null 2>&1 || { tail -20 build/$(1)/handoff/netlist.log; exit 1; }
 
-# The project checks' extraction of the final DEF gives the parasitics.
+# PARASITICS
+# OpenROAD's extraction, the one that sign-off runs, writes the parasitics of every corner. The router's
+# own extraction of the same top read 0.405 ns of setup slack at the slow corner where sign-off read
+# 0.447 ns, far outside the 2% that the hand-off is held to.
 build/$(1)/handoff/extract.sha256: handoff-force build/$(1)/final.def $(filter build/%,$(HANDOFF_LEFS_$(1)))
 	@mkdir -p $$(@D)
-	@{ $(PNR) --version; sha256sum signoff/checks/extract.tcl flow/platform.tcl build/$(1)/final.def \
+	@{ $(HANDOFF_EXTRACT) -version; sha256sum flow/handoff_extract.tcl flow/platform.tcl build/$(1)/final.def \
 		$(HANDOFF_LEFS_$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: build/$(1)/handoff/extract.sha256
+$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: build/$(1)/handoff/extract.sha256
 	rm -rf build/$(1)/handoff/extract
 	mkdir -p build/$(1)/handoff/extract $(HANDOFF)
-	CHECK_LEVEL=$(1) CHECK_OUT=build/$(1)/handoff/extract CHECK_DEF=build/$(1)/final.def CHECK_LEFS="$(HANDOFF_LEFS_$(1))" \
-		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/$(1)/handoff/extract.log signoff/checks/extract.tcl \
-		> /dev/null 2>&1 || { tail -20 build/$(1)/handoff/extract.log; exit 1; }
-	mv $(foreach corner,$(HANDOFF_SPEF_CORNERS),build/$(1)/handoff/extract/$(1)_$(corner).spef) $(HANDOFF)/
+	LEVEL=$(1) DEF_IN=build/$(1)/final.def LEFS="$(HANDOFF_LEFS_$(1))" SPEF_DIR=build/$(1)/handoff/extract \
+		$(HANDOFF_EXTRACT) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_extract.tcl \
+		> build/$(1)/handoff/extract.log 2>&1 || { tail -20 build/$(1)/handoff/extract.log; exit 1; }
+	mv $(foreach corner,$(LAYOUT_CORNERS),build/$(1)/handoff/extract/$(1)_$(corner).spef) $(HANDOFF)/
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
 
+# PARTITION VIEWS
+# The top's netlist instantiates the partition, so its timing views go with the hand-off.
+$(HANDOFF)/trf_port_%.lib: build/trf_port/trf_port_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CONSTRAINTS
+# The generator reads the real constraints, sign-off procedures and all, with the routed top and its parasitics at
+# every corner, and writes out what they resolve to. The written files read in a plain timing session.
+HANDOFF_SDC_func := $(call LAYOUT_SDC,tolosar_trf) constraints/func_mode.sdc
+HANDOFF_SDC_shift := constraints/tolosar_trf_shift.sdc
+HANDOFF_TOP_SPEF := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/tolosar_trf_$(corner).spef)
+
+define HANDOFF_CONSTRAINTS
+build/tolosar_trf/handoff/sdc_$(1).sha256: handoff-force build/tolosar_trf/final.odb $(HANDOFF_SDC_$(1)) \
+		$(filter %.lib,$(LAYOUT_VIEWS_tolosar_trf)) $(HANDOFF_TOP_SPEF)
+	@mkdir -p $$(@D)
+	@{ $(PNR) --version; sha256sum flow/handoff_sdc.tcl flow/handoff_compare.py flow/platform.tcl flow/tolosar_trf.cfg.tcl \
+		/opt/signoff/sdc.tcl $$(filter-out handoff-force,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF)/tolosar_trf.$(1).sdc: build/tolosar_trf/handoff/sdc_$(1).sha256
+	LEVEL=tolosar_trf CORNERS="$(LAYOUT_CORNERS)" DB_IN=build/tolosar_trf/final.odb SPEF_IN="$(HANDOFF_TOP_SPEF)" \
+		SDC_IN="$(HANDOFF_SDC_$(1))" SDC_OUT=$$@ \
+		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/tolosar_trf/handoff/sdc_$(1).log flow/handoff_sdc.tcl \
+		> /dev/null 2>&1 || { tail -20 build/tolosar_trf/handoff/sdc_$(1).log; rm -f $$@; exit 1; }
+	python3 flow/handoff_compare.py --check-sdc $$@ || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_CONSTRAINTS,$(mode))))
+
 # TIMING VIEWS OF THE TOP
-# One session a corner, from constraints without driving cells, as for the partition's views. The
-# slow and fast sessions read the hand-off parasitics, the typical one extracts its own.
+# One session a corner, from constraints without driving cells, as for the partition's views, each with
+# the hand-off parasitics of its corner.
 build/tolosar_trf/handoff/views.sdc: $(call LAYOUT_SDC,tolosar_trf)
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
 build/tolosar_trf/handoff/timing.sha256: handoff-force build/tolosar_trf/final.odb build/tolosar_trf/handoff/views.sdc \
-		$(filter %.lib,$(LAYOUT_VIEWS_tolosar_trf)) $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF)/tolosar_trf_$(corner).spef)
+		$(filter %.lib,$(LAYOUT_VIEWS_tolosar_trf)) $(HANDOFF_TOP_SPEF)
 	@{ $(PNR) --version; sha256sum flow/handoff_timing.tcl flow/platform.tcl flow/outline.tcl flow/tolosar_trf.cfg.tcl \
 		$(LAYOUT_VIEW_HOOKS) /opt/signoff/sdc.tcl $(filter-out handoff-force,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -63,25 +105,47 @@ build/tolosar_trf/handoff/timing.sha256: handoff-force build/tolosar_trf/final.o
 define HANDOFF_TIMING
 $(HANDOFF)/tolosar_trf_$(1).lib: build/tolosar_trf/handoff/timing.sha256
 	LEVEL=tolosar_trf CORNER=$(1) DB_IN=build/tolosar_trf/final.odb SDC_FILE=build/tolosar_trf/handoff/views.sdc \
-		PNR_HOOKS=$(LAYOUT_VIEW_HOOKS) LIB_OUT=$$@ \
-		$(if $(filter $(1),$(HANDOFF_SPEF_CORNERS)),SPEF_IN=$(HANDOFF)/tolosar_trf_$(1).spef,SPEF_OUT=build/tolosar_trf/handoff/$(1).spef) \
+		PNR_HOOKS=$(LAYOUT_VIEW_HOOKS) LIB_OUT=$$@ SPEF_IN=$(HANDOFF)/tolosar_trf_$(1).spef \
 		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/tolosar_trf/handoff/timing_$(1).log flow/handoff_timing.tcl \
 		> /dev/null 2>&1 || { tail -20 build/tolosar_trf/handoff/timing_$(1).log; exit 1; }
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call HANDOFF_TIMING,$(corner))))
 
-# LAYOUT AND CONSTRAINTS
+# LAYOUT
 $(HANDOFF)/tolosar_trf.gds: build/tolosar_trf/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tolosar_trf.func.sdc: $(call LAYOUT_SDC,tolosar_trf) constraints/func_mode.sdc
-	@mkdir -p $(@D)
-	{ cat $<; echo; cat constraints/func_mode.sdc; } > $@
+# COMPARISON WITH SIGN-OFF
+# A plain timing session of each mode and corner reads the hand-off and the kit's libraries alone. Its
+# worst setup and hold slack must lie within 2% of sign-off's on the same layout. HANDOFF_SIGNOFF names
+# another sign-off folder, HANDOFF_COMPARE_ARGS adds options (--sdc MODE=FILE, --modes).
+HANDOFF_SIGNOFF ?= build/signoff/tolosar_trf
+HANDOFF_TIMER := sta -no_splash -exit
+HANDOFF_COMPARE = python3 flow/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
+	--layout build/tolosar_trf/final.def --timer "$(HANDOFF_TIMER)" --threads $(HANDOFF_THREADS)
 
-$(HANDOFF)/tolosar_trf.shift.sdc: constraints/tolosar_trf_shift.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+handoff-compare: handoff
+	$(HANDOFF_COMPARE) --out build/tolosar_trf/handoff/compare $(HANDOFF_COMPARE_ARGS)
+
+# The same comparison with the setup uncertainties raised in the functional SDC must fail on the limit,
+# not for want of a figure.
+handoff-compare-bad: handoff
+	python3 tests/cases/handoff_bad/alter_sdc.py $(HANDOFF)/tolosar_trf.func.sdc build/tolosar_trf/handoff/bad/tolosar_trf.func.sdc
+	@status=0; $(HANDOFF_COMPARE) --out build/tolosar_trf/handoff/bad --modes func \
+		--sdc func=build/tolosar_trf/handoff/bad/tolosar_trf.func.sdc || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the altered SDC fails the comparison, as it must"; \
+	else echo "the altered SDC gave exit $$status, not the limit's failure"; exit 1; fi
+
+test-handoff:
+	python3 -m pytest -q tests/test_handoff_compare.py tests/test_handoff_figures.py
+
+# FIGURES FOR THE INTEGRATION NOTES
+# Printed from the top's final layout, the outline's settings, the project's checks and the hand-off.
+# HANDOFF_FIGURES_ARGS=--update doc/integration.rst puts them into the notes.
+handoff-figures: handoff
+	python3 flow/handoff_figures.py --def build/tolosar_trf/final.def --checks build/checks/checks.json \
+		--handoff $(HANDOFF) $(HANDOFF_FIGURES_ARGS)
 
 # EQUIVALENCE OF THE FINAL NETLISTS
 # The hand-off netlist of each level is proved against the RTL, with scan enable held low and the
