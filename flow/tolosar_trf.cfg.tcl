@@ -56,6 +56,7 @@ set trunk_offset 40.0             ;# clk_src trunk east of the bands' edge and w
 set block_clock_pins {clk_src clk_src clk_div2 clk_div2 clk_div4 clk_div2}   ;# top clock, partition pin it meets
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set partition_pin_buffer sg13g2_buf_8   ;# between a partition's gate and its clock pin
 set clock_cluster_size 8
 set clock_cluster_diameter 120.0
 set clock_buffer_distance 400.0

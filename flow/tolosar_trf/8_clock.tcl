@@ -88,12 +88,27 @@ while {$lag > $clock_match_step / 2} {
   set lag [expr {$target - [mean [lmap pin [group_clocks $top_group] {clock_arrival $pin slow}]]}]
 }
 puts [format "top gates %.3f ns ahead of the partitions' gates" $lag]
-set trunk [get_cells {clock_entry* clock_root* clock_pair* clock_group*}]
+
+# PARTITION CLOCK PINS
+# A gate alone drives a partition's clock pin at 0.29 ns at the slow corner, over the clock-path limit,
+# so every gate of a partition's group drives its pin through one buffer beside it. Both clocks of a
+# partition take the same buffer, which keeps them balanced.
+dict for {group y} $partition_groups {
+  set gate_outputs [get_pins -of_objects [get_cells -hier -filter "full_name =~ $group.* && ref_name == $clock_gate_cell"] \
+    -filter "direction == output"]
+  foreach gate_pin $gate_outputs {
+    insert_buffer -net [get_nets -of_objects $gate_pin] -buffer_cell $partition_pin_buffer \
+      -buffer_name clock_partition -net_name clock_partition -location [list [expr {$strip_x0 + $group_offset}] $y]
+  }
+}
+detailed_placement
+
+set trunk [get_cells {clock_entry* clock_root* clock_pair* clock_group* clock_partition*}]
 set_dont_touch $trunk
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk -filter "direction == output"]]
 
 # TREES BELOW THE TOP'S GATES
-# Only the top's own gated clocks and pclk get trees; a partition's gate drives its pin directly.
+# Only the top's own gated clocks and pclk get trees; a partition's gate drives its pin through its buffer.
 set top_clock_pins [get_pins -of_objects [get_cells -hier -filter "full_name =~ $top_group.* && ref_name == $clock_gate_cell"] \
   -filter "direction == output"]
 set tree_nets [concat [get_nets -of_objects $top_clock_pins] [get_nets pclk]]
