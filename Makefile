@@ -54,6 +54,25 @@ build/$(1)/final.gds: build/$(1)/final.def flow/gds_merge.py \
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call GDS_LEVEL,$(level))))
 
+# STRICT ANTENNA DECK
+# A stricter copy of the kit's antenna deck on the top's GDS finds the antennas across the partition's
+# edge that sign-off passes. It takes about a quarter of an hour, so it runs in sign-off and not in the
+# checks.
+ANTENNA_THREADS := 4
+
+.PHONY: antenna-strict test-antenna-strict test-clock-slew
+
+antenna-strict:
+	python3 signoff/checks/antenna_strict.py --gds build/tolosar_trf/final.gds --top tolosar_trf \
+		--out build/checks/antenna --threads $(ANTENNA_THREADS) \
+		--def tolosar_trf=build/tolosar_trf/final.def --def trf_port=build/trf_port/final.def
+
+test-antenna-strict:
+	python3 -m pytest -q tests/test_antenna_strict.py
+
+test-clock-slew:
+	python3 -m pytest -q tests/test_clock_slew.py
+
 # TARGETS OF THE FLOORPLAN AND SCAN
 check-layout: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/$(LAYOUT_LAST).def)
 	python3 flow/check_layout_targets.py --stage final trf_port build/trf_port/$(LAYOUT_LAST).def

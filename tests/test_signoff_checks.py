@@ -49,7 +49,7 @@ def test_good_reports_pass():
     code, rows = judge_reports("reports_good")
     assert code == 0
     assert set(rows.values()) == {"PASS"}
-    assert len(rows) == 66
+    assert len(rows) == 68
 
 
 @pytest.mark.parametrize("case, check", [
@@ -151,8 +151,9 @@ BUILT = [os.path.join(REPO, "build", level, "final.def") for level in ("trf_port
 @pytest.mark.skipif(not all(os.path.exists(path) for path in BUILT), reason="no final layout of both levels in build/")
 def test_built_layouts_are_checked():
     # Figures may miss here; every check must still run and give one.
-    code, rows = run("--only", "timing,layout")
+    code, rows = run("--only", "timing,clock_slew,layout")
     assert "ERROR" not in rows.values()
     assert len([key for key in rows if key.startswith("flat_setup_")]) == 4
     assert len([key for key in rows if key.startswith("crossing_")]) == 18
+    assert len([key for key in rows if key.startswith("clock_tree_slew_")]) == 12
     assert code == (1 if "FAIL" in rows.values() else 0)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
 import concurrent.futures
 import fnmatch
 import json
@@ -25,6 +26,7 @@ INSTANCES = ["u_port0", "u_port1", "u_port2", "u_port3"]
 RELATED = ["clk_src", "clk_div2", "clk_div4"]
 PARTITION_CLOCKS = ["clk_src", "clk_div2"]
 CORNERS = ["slow", "fast"]
+SLEW_CORNERS = ["slow", "typical", "fast"]
 MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 KIT_LEF = os.path.join("$FLOW_HOME", "platforms", "ihp-sg13g2", "lef")
 SRAM_LEF = os.path.join("$PDK_ROOT", "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -316,32 +318,37 @@ def clock_slew_limit():
     return min(limits) if limits else None
 
 
-def run_timing(table, args, modes, meanwhile):
-    """Extracts both levels, times the flat design in every mode and corner, and judges the reports.
-    meanwhile runs while the tools do."""
-    views = os.path.join(args.out, "views")
+def run_timing(table, args, modes, slew_modes, meanwhile):
+    """Extracts both levels, times the flat design and reads the clock trees of each level in every
+    mode and corner, and judges the reports. meanwhile runs while the tools do."""
+    views = args.views or os.path.join(args.out, "views")
     folder = os.path.join(args.out, "timing")
-    for path in (views, folder):
+    slew_folder = os.path.join(args.out, "clock_slew")
+    for path in ([] if args.views else [views]) + [folder, slew_folder]:
         shutil.rmtree(os.path.join(REPO, path), ignore_errors=True)
         os.makedirs(os.path.join(REPO, path))
     workers = min(args.threads, 4)
     with concurrent.futures.ThreadPoolExecutor(workers) as pool:
         try:
-            failed = run_sessions(pool, workers, table, args, modes, views, folder, meanwhile)
+            failed = run_sessions(pool, workers, table, args, modes, slew_modes, views, folder, slew_folder, meanwhile)
         except BaseException:
             # The tools run in sessions of their own, which an interrupt does not reach
             for process in list(RUNNING):
                 stop(process)
             raise
-    if failed is not None:
+    if failed is None:
+        return
+    if modes:
         timing_checks(table, modes, folder, failed)
+    if slew_modes:
+        slew_checks(table, slew_modes, slew_folder, failed)
 
 
-def run_sessions(pool, workers, table, args, modes, views, folder, meanwhile):
-    """Returns the timing sessions that failed, or None if an extraction did."""
+def run_sessions(pool, workers, table, args, modes, slew_modes, views, folder, slew_folder, meanwhile):
+    """Returns the names of the sessions that failed, or None if an extraction did."""
     shell = shlex.split(args.shell)
     extracted = {}
-    for level, (env, log, missing) in extraction_jobs(args, views).items():
+    for level, (env, log, missing) in ({} if args.views else extraction_jobs(args, views)).items():
         if missing:
             table.error(f"extract_{level}", f"missing {' '.join(missing)}")
             continue
@@ -351,20 +358,26 @@ def run_sessions(pool, workers, table, args, modes, views, folder, meanwhile):
     for level, failure in failures.items():
         if failure:
             table.error(f"extract_{level}", failure)
-    if len(extracted) < 2 or any(failures.values()):
+    if not args.views and (len(extracted) < 2 or any(failures.values())):
         meanwhile()
         return None
 
     threads = str(max(1, args.threads // workers))
-    script = os.path.join("signoff", "checks", "flat_timing.tcl")
-    jobs = {name: pool.submit(run_job, shell + [threads, log, script], env, log, args.timeout)
-            for name, (_, _, env, log) in timing_sessions(modes, views, folder).items()}
+    jobs = {}
+    if modes:
+        script = os.path.join("signoff", "checks", "flat_timing.tcl")
+        for name, (_, _, env, log) in timing_sessions(modes, views, folder).items():
+            jobs[f"flat_{name}"] = pool.submit(run_job, shell + [threads, log, script], env, log, args.timeout)
+    if slew_modes:
+        script = os.path.join("signoff", "checks", "clock_slew.tcl")
+        for key, (env, log) in slew_sessions(table, args, slew_modes, views, slew_folder).items():
+            jobs[key] = pool.submit(run_job, shell + [threads, log, script], env, log, args.timeout)
     meanwhile()
     failed = []
     for name, job in jobs.items():
         failure = job.result()
         if failure:
-            table.error(f"flat_{name}", failure)
+            table.error(name, failure)
             failed.append(name)
     return failed
 
@@ -372,7 +385,7 @@ def run_sessions(pool, workers, table, args, modes, views, folder, meanwhile):
 def timing_checks(table, modes, folder, failed=()):
     for mode, _ in modes:
         for corner in CORNERS:
-            if f"{mode}_{corner}" in failed:
+            if f"flat_{mode}_{corner}" in failed:
                 continue
             path = os.path.join(folder, f"{mode}_{corner}.txt")
             try:
@@ -382,6 +395,145 @@ def timing_checks(table, modes, folder, failed=()):
                     judge_clocks(table, report, corner)
             except CannotRun as error:
                 table.error(f"flat_{mode}_{corner}", str(error))
+
+
+# CLOCK-TREE SLEW
+# Each level is timed alone from its own layout, the top with the partition's timing views, and
+# every pin of every clock tree is held to the clock-path limit of its constraints.
+
+def typical_parasitics(views, level, folder):
+    """The extraction scales the nominal capacitance up for slow and down for fast by the same share,
+    so the typical corner takes the mean of their units."""
+    units = {}
+    for corner in ("slow", "fast"):
+        path = os.path.join(REPO, views, f"{level}_{corner}.spef")
+        with open(path) as handle:
+            head = handle.read(4096)
+        found = re.search(r"^\*C_UNIT\s+(\S+)\s+(\S+)\s*$", head, re.M)
+        if not found:
+            raise CannotRun(f"{path} has no *C_UNIT line")
+        units[corner] = (float(found.group(1)), found.group(2))
+    if units["slow"][1] != units["fast"][1]:
+        raise CannotRun(f"the slow and fast parasitics of {level} differ in their unit")
+    with open(os.path.join(REPO, views, f"{level}_slow.spef")) as handle:
+        text = handle.read()
+    nominal = (units["slow"][0] + units["fast"][0]) / 2
+    text = re.sub(r"^\*C_UNIT\s+\S+", f"*C_UNIT {nominal:g}", text, count=1, flags=re.M)
+    path = os.path.join(folder, f"{level}_typical.spef")
+    with open(os.path.join(REPO, path), "w") as handle:
+        handle.write(text)
+    return path
+
+
+def slew_sessions(table, args, slew_modes, views, folder):
+    sessions = {}
+    for level, modes in slew_modes.items():
+        blocks = [PARTITION] if level == TOP else []
+        for corner in SLEW_CORNERS:
+            if corner == "typical":
+                try:
+                    spef = typical_parasitics(views, level, folder)
+                except (OSError, CannotRun) as error:
+                    for mode, _ in modes:
+                        table.error(f"clock_tree_slew_{level}_{corner}_{mode}", f"no typical parasitics: {error}")
+                    continue
+            else:
+                spef = os.path.join(views, f"{level}_{corner}.spef")
+            block_libs = [os.path.join(args.build, block, f"{block}_{corner}.lib") for block in blocks]
+            missing = [path for path in [spef, os.path.join(views, f"{level}.v")] + block_libs
+                       if not os.path.exists(os.path.join(REPO, path))]
+            for mode, sdc in modes:
+                key = f"clock_tree_slew_{level}_{corner}_{mode}"
+                if missing:
+                    table.error(key, f"missing {' '.join(missing)}")
+                    continue
+                sessions[key] = ({
+                    "CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_NETLIST": os.path.join(views, f"{level}.v"),
+                    "CHECK_SPEF": spef, "CHECK_SDC": " ".join(sdc), "CHECK_MACROS": " ".join(MACROS),
+                    "CHECK_BLOCKS": " ".join(blocks), "CHECK_BLOCK_LIBS": " ".join(block_libs),
+                    "CHECK_REPORT": os.path.join(folder, f"{level}_{corner}_{mode}.txt")},
+                    os.path.join(folder, f"{level}_{corner}_{mode}.log"))
+    return sessions
+
+
+def read_slew_report(path):
+    """Parses a clock-tree slew report. Every line must be known, and the report must end with 'end'."""
+    if not os.path.exists(path):
+        raise CannotRun(f"no report {path}")
+    report = {"limits": {}, "pins": None, "worst": None, "over": [], "unmeasured": []}
+    ended = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        try:
+            if ended:
+                raise ValueError("text after the end")
+            if not words:
+                raise ValueError("empty line")
+            kind = words[0]
+            if kind == "limit" and len(words) == 3:
+                report["limits"][words[1]] = None if words[2] == "none" else float(words[2])
+            elif kind == "over" and len(words) == 4:
+                report["over"].append((float(words[1]), float(words[2]), words[3]))
+            elif kind in ("unclocked", "unreached", "bare") and len(words) == 2:
+                report["unmeasured"].append((kind, words[1]))
+            elif kind in ("unlimited", "noslew") and len(words) >= 2:
+                report["unmeasured"].append((kind, words[1]))
+            elif kind == "pins" and len(words) == 11:
+                names = ("total", "source", "port", "driver", "gate", "sink", "stray", "registers", "macros", "blocks")
+                report["pins"] = dict(zip(names, (int(word) for word in words[1:])))
+            elif kind == "worst" and len(words) == 4:
+                report["worst"] = (float(words[1]), float(words[2]), words[3])
+            elif kind == "end" and len(words) == 1:
+                ended = True
+            else:
+                raise ValueError("unknown line")
+        except ValueError as error:
+            raise CannotRun(f"{path} line {number} unparsed ({error}): {line.strip()[:120]}") from None
+    if not ended:
+        raise CannotRun(f"{path} ends early, without 'end'")
+    if report["pins"] is None:
+        raise CannotRun(f"{path} has no pin count")
+    return report
+
+
+def judge_slew(table, key, report):
+    pins = report["pins"]
+    limits = [value for value in report["limits"].values() if value is not None]
+    if not limits:
+        table.error(key, "the constraints set no clock-path slew limit")
+        return
+    if report["unmeasured"]:
+        kinds = collections.Counter(kind for kind, _ in report["unmeasured"])
+        named = {"unclocked": "without a clock", "unreached": "clock pins off every tree", "bare": "without parasitics",
+                 "unlimited": "without a limit", "noslew": "without a slew"}
+        table.error(key, ", ".join(f"{count} {named[kind]}" for kind, count in kinds.items())
+                    + f", such as {report['unmeasured'][0][1]}")
+        return
+    if pins["sink"] == 0 or report["worst"] is None:
+        table.error(key, f"{pins['total']} tree pins and {pins['sink']} sinks found")
+        return
+    slew, limit, pin = report["worst"]
+    detail = (f"{pins['total']} pins ({pins['registers']} register, {pins['macros']} SRAM and {pins['blocks']} partition "
+              f"clock pins, {pins['gate']} cell inputs, {pins['source'] + pins['driver']} drivers), worst {pin}")
+    if report["over"]:
+        over = sorted(report["over"], reverse=True)
+        detail += f"; {len(over)} over, " + ", ".join(entry[2] for entry in over[:3])
+    table.add(key, not report["over"], f"{slew:.3f} ns", f"<= {min(limits):g} ns", detail)
+
+
+def slew_checks(table, slew_modes, folder, failed=()):
+    for level, modes in slew_modes.items():
+        for corner in SLEW_CORNERS:
+            for mode, _ in modes:
+                key = f"clock_tree_slew_{level}_{corner}_{mode}"
+                if key in failed or any(row[0] == key for row in table.rows):
+                    continue
+                try:
+                    judge_slew(table, key, read_slew_report(os.path.join(REPO, folder, f"{level}_{corner}_{mode}.txt")))
+                except CannotRun as error:
+                    table.error(key, str(error))
 
 
 # LAYOUT
@@ -485,17 +637,19 @@ def main():
                     "exits 1 on a miss that signoff/pending does not list or on a check that could not run.")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/checks")
-    parser.add_argument("--only", default="timing,layout,steps")
+    parser.add_argument("--only", default="timing,clock_slew,layout,steps")
     parser.add_argument("--shell", default="bash tools/run_router_tcl.sh",
                         help="runs a Tcl script as SHELL THREADS LOG SCRIPT")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     parser.add_argument("--reports", help="judge the timing reports in this folder instead of timing afresh")
+    parser.add_argument("--views", help="time the netlists and parasitics in this folder instead of extracting")
     parser.add_argument("--partition-def")
     parser.add_argument("--top-def")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's and the partition's")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--config", default=f"signoff/{TOP}.toml")
+    parser.add_argument("--partition-config", default=f"signoff/{PARTITION}.toml")
     parser.add_argument("--step", action="append", default=[], help="NAME=COMMAND, a further check that passes on exit 0")
     args = parser.parse_args()
 
@@ -509,17 +663,25 @@ def main():
         if "layout" in only:
             layout_checks(floorplan, args)
 
+    modes = slew_modes = None
     if "timing" in only:
         try:
             modes = read_modes(args.config)
         except (OSError, KeyError, tomllib.TOMLDecodeError, CannotRun) as error:
             table.error("flat_timing", f"modes unread: {error}")
-            modes = None
-        if modes and args.reports:
+    if "clock_slew" in only:
+        try:
+            slew_modes = {PARTITION: read_modes(args.partition_config), TOP: read_modes(args.config)}
+        except (OSError, KeyError, tomllib.TOMLDecodeError, CannotRun) as error:
+            table.error("clock_tree_slew", f"modes unread: {error}")
+    if args.reports:
+        if modes:
             timing_checks(table, modes, args.reports)
-        elif modes:
-            run_timing(table, args, modes, check_layout)
-            check_layout = None
+        if slew_modes:
+            slew_checks(table, slew_modes, args.reports)
+    elif modes or slew_modes:
+        run_timing(table, args, modes, slew_modes, check_layout)
+        check_layout = None
     if check_layout:
         check_layout()
     table.rows += floorplan.rows

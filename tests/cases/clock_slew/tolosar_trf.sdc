@@ -1,0 +1,6 @@
+create_clock -name clk_src -period 6.4516 [get_ports clk_src]
+create_generated_clock -name clk_div2 -source [get_ports clk_src] -divide_by 2 [get_pins u_gate_div2/GCLK]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]

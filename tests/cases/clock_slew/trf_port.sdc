@@ -1,0 +1,5 @@
+create_clock -name clk_src -period 6.4516 [get_ports clk_src]
+create_clock -name clk_div2 -period 12.9032 -waveform {0 3.2258} [get_ports clk_div2]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
