@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # What sign-off leaves to the project: flat timing of the top with its four partitions, skew and
-# insertion delay across the levels, and the floorplan figures of the final layouts. The driver runs
-# its OpenROAD scripts in the router's shell and prints each figure against the plan's limit.
+# insertion delay across the levels, slew at every pin of each level's clock trees, and the floorplan
+# figures of the final layouts. The driver runs its OpenROAD scripts in the router's shell and prints
+# each figure against its limit.
 CHECKS_THREADS := 4
 CHECKS = python3 signoff/checks/run_checks.py --threads $(CHECKS_THREADS) --shell "bash tools/run_router_tcl.sh"
 
@@ -16,7 +17,10 @@ test-signoff-checks:
 # SIGN-OFF
 # Both levels are laid out again from their synthesized netlists: without the stage hashes every
 # stage reruns, the partition's views included. Then sign-off of the partition and the top, the
-# project's checks, the reset check and the scan shift all run, and the target fails if any failed.
+# exceptions of both levels, the project's checks, the reset check, the scan shift and the strict
+# antenna deck on the top's GDS all run, and the target fails if any failed. A release passes
+# SIGNOFF_ARGS=--release for the command's release bars.
+SIGNOFF_ARGS ?=
 SIGNOFF_HASHES = $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).sha256)) \
 	build/trf_port/abstract.sha256
 
@@ -24,7 +28,9 @@ signoff:
 	rm -f $(SIGNOFF_HASHES)
 	$(MAKE) layout gds
 	status=0; \
-	signoff run signoff/trf_port.toml --out build/signoff/trf_port || status=1; \
-	signoff run signoff/tolosar_trf.toml --out build/signoff/tolosar_trf || status=1; \
+	signoff run signoff/trf_port.toml $(SIGNOFF_ARGS) --out build/signoff/trf_port || status=1; \
+	signoff run signoff/tolosar_trf.toml $(SIGNOFF_ARGS) --out build/signoff/tolosar_trf || status=1; \
+	python3 signoff/checks/exceptions.py build/signoff || status=1; \
 	$(CHECKS) --step reset_check="bash tools/run_reset_check.sh" --step scan_shift="$(MAKE) scan-shift" || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	exit $$status
