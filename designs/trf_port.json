@@ -50,6 +50,7 @@
       "rtl/tolosar_trf.sv",
       "tb/models/sg13g2_slgcp_1.v",
       "tb/trf_bench_pkg.sv",
+      "tb/clock_phase_check.sv",
       "tb/tolosar_trf_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,9 @@ module tolosar_trf_tb;
   localparam int STOP_EARLY = 24;
   localparam int CROSS_LATENCY_BOUND = 32;
   localparam int FREEZE_LATENCY_LIMIT = 12;
+  // The freeze control register loads 9 or 10 core cycles after the triggering beat, on a half-rate edge. A later
+  // freeze, even within the limit, means a stage was added or a half-rate edge missed.
+  localparam int FREEZE_PIPELINE_CYCLES = 10;
   localparam int TRIGGER_LONG_POST = 16'h0FFF;
 
   typedef enum int {FIRE_NONE, FIRE_MATCH, FIRE_CROSS, FIRE_FORCE} fire_kind_t;
@@ -123,6 +126,14 @@ module tolosar_trf_tb;
     .apb_rdata         (apb_rdata),
     .apb_ready         (apb_ready),
     .apb_slverr        (apb_slverr)
+  );
+
+  // DIVIDED CLOCK PHASE
+  clock_phase_check u_clock_phase_check (
+    .clk_src       (clk_src),
+    .rst_n         (rst_n),
+    .probe_phase   (probe_phase),
+    .readout_phase (readout_phase)
   );
 
   // RUN CONTROL
@@ -1111,6 +1122,9 @@ module tolosar_trf_tb;
         if (freeze_min <= fire_time || latency > FREEZE_LATENCY_LIMIT)
           fail($sformatf("freeze at %0d to %0d for a triggering beat at %0d, limit %0d cycles", freeze_min, freeze_max,
                          fire_time, FREEZE_LATENCY_LIMIT));
+        if (latency > FREEZE_PIPELINE_CYCLES)
+          fail($sformatf("freeze %0d cycles after the triggering beat at %0d, the pipeline gives %0d", latency, fire_time,
+                         FREEZE_PIPELINE_CYCLES));
         if (trigger_time <= fire_time || trigger_time > freeze_min)
           fail($sformatf("TRIGGER_TIME %0d outside the triggering beat %0d to the freeze %0d", trigger_time, fire_time,
                          freeze_min));
@@ -1759,6 +1773,9 @@ module tolosar_trf_tb;
     wait_cycles(20);
     arm();
     segment_reset();
+
+    // lone records flushed at the stop
+    flush_rounds();
   endtask
 
   // PORT REGISTER SWEEPS
@@ -1970,6 +1987,117 @@ module tolosar_trf_tb;
     drain_and_check();
     if (decoded_totals.closings == closings)
       fail("no segment closed in the capture after the core reset");
+  endtask
+
+  // FROZEN AFTER THE FLUSH
+  // A lone record waits in the packer as a partial word, which the stop flushes through the word queue before the
+  // port may report frozen. A few core cycles separate the two, so every round starts its PORT_STATUS read from a
+  // pclk edge of one phase to the half-rate edges and sends the triggering beat one half-rate cycle later than the
+  // round before. The reads then step across the rise of frozen two core cycles at a time.
+  localparam logic [63:0] FLUSH_TRIGGER = 64'h7100_0000_0000_00A5;
+  localparam int FLUSH_ROUNDS = 16;
+  localparam int FLUSH_BEAT_CYCLES = 4;      // from the pclk edge to the first round's beat
+  localparam int FLUSH_READ_PCLK = 12;       // from the pclk edge to the read
+  localparam int FLUSH_POLLS = 40;
+
+  realtime half_rate_time;
+  logic    half_rate_phase;
+
+  // a new phase shows at the falling edge after its half-rate edge
+  always @(negedge clk_src) begin
+    if (probe_phase[0] !== half_rate_phase)
+      half_rate_time = $realtime - clk_period / 2.0;
+    half_rate_phase = probe_phase[0];
+  end
+
+  task automatic wait_pclk_phase(output bit found);
+    found = 1'b0;
+    repeat (64) begin
+      realtime phase;
+      @(negedge pclk);
+      phase = $realtime - half_rate_time;
+      while (phase >= 2.0 * clk_period)
+        phase -= 2.0 * clk_period;
+      if (phase < clk_period / 10.0) begin
+        found = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  function automatic void check_flush_status(input int round, input logic [31:0] status);
+    if (status[0] && status[20:16] != 5'd0)
+      fail($sformatf("flush round %0d: PORT_STATUS %h shows frozen with %0d words in the queue", round, status,
+                     status[20:16]));
+  endfunction
+
+  task automatic flush_rounds();
+    bit before_seen;
+    bit after_seen;
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    clear_all_comparators();
+    set_comparator(0, 0, FLUSH_TRIGGER, '1, 3);
+    for (int p = 0; p < port_count; p++)
+      set_post_count(p, 0);
+    set_level(0, level_bit(0, 0), 1'b0);
+    set_trigger(1, 1'b0);
+
+    for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+      logic [31:0] status;
+      bit          found;
+      int          polls;
+      wait_cycles(20);
+      arm();
+      check_status(32'd0, 32'h0000_0F01, "before a flush round");
+      wait_pclk_phase(found);
+      if (!found) begin
+        fail("no pclk edge within a tenth of a core cycle after a half-rate edge");
+        return;
+      end
+
+      fork
+        begin
+          repeat (FLUSH_BEAT_CYCLES + 2 * round)
+            @(negedge clk_src);
+          push_beat(0, {random_on_channel(8'h72), FLUSH_TRIGGER});
+        end
+        begin
+          #(FLUSH_READ_PCLK * PCLK_PERIOD - 5.0);
+          read_register(port_address(0, REG_PORT_STATUS), status);
+        end
+      join
+      check_flush_status(round, status);
+      if (status[0])
+        after_seen = 1'b1;
+      else
+        before_seen = 1'b1;
+
+      // then poll until frozen
+      polls = 0;
+      while (!status[0]) begin
+        if (polls == FLUSH_POLLS) begin
+          fail($sformatf("flush round %0d: port 0 not frozen after %0d reads", round, polls));
+          return;
+        end
+        read_register(port_address(0, REG_PORT_STATUS), status);
+        check_flush_status(round, status);
+        polls++;
+      end
+
+      if (round == 0) begin
+        drain_and_check();
+      end else begin
+        wait_drain(4000);
+        if (drain_header[0][0][15:0] != 16'd1)
+          fail($sformatf("flush round %0d: port 0 drained %0d words for one record", round,
+                         drain_header[0][0][15:0]));
+      end
+    end
+
+    // A sweep that misses the rise of frozen tests nothing
+    if (!before_seen || !after_seen)
+      fail($sformatf("flush rounds: the first reads %s frozen in every round", after_seen ? "showed" : "never showed"));
   endtask
 
   // CHANNELS
@@ -2534,6 +2662,68 @@ module tolosar_trf_tb;
     end
   endtask
 
+  // CUTS THAT LEAVE NOTHING BEHIND
+  // A core reset may cut a read after the core has answered it and before the answer is taken. The first read
+  // after the startup window must still return the ID, not a left-over or reset answer.
+  task automatic answered_cuts();
+    bit interrupted;
+    bit slverr;
+    for (int cut = 1; cut < 8; cut++) begin
+      access_with_reset(1'b1, 1'b0, {4'd0, REG_ID}, '0, cut, interrupted, slverr);
+      if (!interrupted)
+        break;
+      #(core_reset_minimum());
+      rst_n = 1'b1;
+      wait_startup();
+      check_register({4'd0, REG_ID}, ID_VALUE);
+    end
+  endtask
+
+  // Cuts a write with presetn one to three cycles after its setup phase and moves the bus at once to the same
+  // offset in another target. With clk_src slower than pclk the core takes the cut request after the move, and
+  // must then write the first target, never the second. Each write starts from an idle APB side, so that its
+  // request rises on the first pclk edge.
+  task automatic preset_cut_moves();
+    logic [15:0] cut_address;
+    logic [15:0] moved_address;
+    int          carried;
+    cut_address = comparator_address(1, 0, WORD_ADDR_LOW);
+    moved_address = {4'd0, REG_LEVEL_MASK_LO};
+    carried = 0;
+    for (int step = 0; step < 6; step++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] moved_value;
+      logic [31:0] data;
+      bit          interrupted;
+      bit          slverr;
+      read_register(cut_address, old_value);
+      read_register(moved_address, moved_value);
+      new_value = 32'(random64() & 64'hFF_FFFF);
+      repeat (12)
+        @(negedge pclk);
+      access_with_reset(1'b0, 1'b1, cut_address, new_value, 1 + step % 3, interrupted, slverr);
+      if (!interrupted) begin
+        register_written(cut_address, new_value);
+        continue;
+      end
+      apb_addr = moved_address;
+      apb_wdata = ~new_value;
+      #(preset_minimum());
+      presetn = 1'b1;
+      read_register(cut_address, data);
+      if (data != old_value && data != new_value)
+        fail($sformatf("write to %h cut by presetn left %h, neither %h nor %h", cut_address, data, old_value,
+                       new_value));
+      if (data == new_value && new_value != old_value)
+        carried++;
+      register_written(cut_address, data);
+      check_register(moved_address, moved_value);
+    end
+    if (carried == 0)
+      fail("no write cut by presetn was carried out by the core");
+  endtask
+
   task automatic run_resets();
     real         nominal_period;
     bit          slverr;
@@ -2609,6 +2799,7 @@ module tolosar_trf_tb;
     @(posedge clk_src);
     clk_period = 1.5 * PCLK_PERIOD;
     preset_cuts();
+    preset_cut_moves();
     @(posedge clk_src);
     clk_period = nominal_period;
     wait_beats_sent();
@@ -2657,6 +2848,7 @@ module tolosar_trf_tb;
       check_register({4'd0, REG_LEVEL_MASK_HI}, ~marker);
     end
     read_register({4'd0, REG_ID}, data);
+    answered_cuts();
 
     // CORE RESET BETWEEN THE TWO HALVES OF A BEAT, ON EITHER EDGE
     for (int offset = 0; offset < 2; offset++) begin
