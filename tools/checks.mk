@@ -6,7 +6,7 @@
 CHECKS_THREADS := 4
 CHECKS = python3 signoff/checks/run_checks.py --threads $(CHECKS_THREADS) --shell "bash tools/run_router_tcl.sh"
 
-.PHONY: checks signoff test-signoff-checks
+.PHONY: checks signoff test-signoff-checks clock-phase timestamp-unit
 
 checks:
 	$(CHECKS)
@@ -14,12 +14,23 @@ checks:
 test-signoff-checks:
 	python3 -m pytest -q tests/test_signoff_checks.py
 
+# CLOCK PHASE AND TIMESTAMP CARRIES
+# The phase check binds probes to every gate group's clock pins, which sign-off's bench may not, and
+# runs on the RTL and on the final netlists that the checks extract. The timestamp's unit bench
+# deposits counts just short of each carry, which the top-level bench would need 2^32 cycles to reach.
+clock-phase:
+	bash tools/run_clock_phase.sh --out build/clock_phase/rtl phase workload
+	bash tools/run_clock_phase.sh --netlists build/checks/views --out build/clock_phase/final phase
+
+timestamp-unit:
+	bash tools/run_timestamp_unit.sh
+
 # SIGN-OFF
 # Both levels are laid out again from their synthesized netlists: without the stage hashes every
 # stage reruns, the partition's views included. Then sign-off of the partition and the top, the
-# exceptions of both levels, the project's checks, the reset check, the scan shift and the strict
-# antenna deck on the top's GDS all run, and the target fails if any failed. A release passes
-# SIGNOFF_ARGS=--release for the command's release bars.
+# exceptions of both levels, the project's checks, the reset check, the scan shift, the clock phase
+# runs, the timestamp's unit bench and the strict antenna deck on the top's GDS all run, and the
+# target fails if any failed. A release passes SIGNOFF_ARGS=--release for the command's release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_HASHES = $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).sha256)) \
 	build/trf_port/abstract.sha256
@@ -31,6 +42,7 @@ signoff:
 	signoff run signoff/trf_port.toml $(SIGNOFF_ARGS) --out build/signoff/trf_port || status=1; \
 	signoff run signoff/tolosar_trf.toml $(SIGNOFF_ARGS) --out build/signoff/tolosar_trf || status=1; \
 	python3 signoff/checks/exceptions.py build/signoff || status=1; \
-	$(CHECKS) --step reset_check="bash tools/run_reset_check.sh" --step scan_shift="$(MAKE) scan-shift" || status=1; \
+	$(CHECKS) --step reset_check="bash tools/run_reset_check.sh" --step scan_shift="$(MAKE) scan-shift" \
+		--step clock_phase="$(MAKE) clock-phase" --step timestamp_unit="$(MAKE) timestamp-unit" || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	exit $$status
