@@ -140,3 +140,58 @@ figure. Commits are those of the inputs.
      - 0
      - -
      - `signoff-2 <signoff-2.rst>`_
+   * - route-3
+     - a31e5fe
+     - trf_port
+     - GDS, derived outline
+     - +0.766
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 63.0%
+     - `route-3 <route-3.rst>`_
+   * - route-3
+     - a31e5fe
+     - tolosar_trf
+     - GDS, buffered partition clock pins
+     - +0.369
+     - 0
+     - +0.185
+     - 0
+     - 0
+     - -
+     - `route-3 <route-3.rst>`_
+   * - signoff-3
+     - 57395b3
+     - trf_port
+     - SIGNOFF PASS
+     - +0.701
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 63.0%
+     - `signoff-3 <signoff-3.rst>`_
+   * - signoff-3
+     - 57395b3
+     - tolosar_trf
+     - SIGNOFF PASS
+     - +0.086
+     - 0
+     - +0.155
+     - 0
+     - 0
+     - -
+     - `signoff-3 <signoff-3.rst>`_
+   * - clock-results
+     - 57395b3
+     - both
+     - exceptions, divider phase, crossing skew
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock-results <clock-results.rst>`_
