@@ -245,7 +245,7 @@ run through the partitions, 16 and 17 hold the top's registers on the related cl
 Figures of the current layout
 -----------------------------
 
-These figures come from the layouts and hand-off of commit 3c44dd2 with uncommitted changes. ``make handoff-figures`` prints
+These figures come from the layouts and hand-off of commit f41ac79. ``make handoff-figures`` prints
 them, and they are printed again after every layout run.
 
 The outline is 3741.48 x 2494.32 um, and every coordinate below counts from its south-west corner.
@@ -392,16 +392,16 @@ From the ``clk_src`` pin to the latest register, as the project's checks measure
      - fast
      - limit
    * - ``clk_src``
-     - 3.075 ns
-     - 1.267 ns
+     - 2.993 ns
+     - 1.248 ns
      - <= 5.1 ns
    * - ``clk_div2``
-     - 3.210 ns
-     - 1.321 ns
+     - 3.275 ns
+     - 1.351 ns
      - <= 5.1 ns
    * - ``clk_div4``
-     - 3.189 ns
-     - 1.337 ns
+     - 3.166 ns
+     - 1.322 ns
      - <= 5.1 ns
 
 Views
@@ -417,15 +417,15 @@ Views
    * - ``tolosar_trf.gds``
      - layout, partitions, SRAMs and cells merged
      - 70.2
-     - 97c5202f7ced
+     - 0f2c279589f1
    * - ``tolosar_trf.lef``
      - abstract
      - 0.3
-     - 6e4845a552a9
+     - 5298719724a5
    * - ``tolosar_trf_slow.lib``
      - timing view of the block
      - 2.6
-     - 073efc06b882
+     - 765d1b98258b
    * - ``trf_port_slow.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
@@ -433,7 +433,7 @@ Views
    * - ``tolosar_trf_typical.lib``
      - timing view of the block
      - 2.6
-     - 452db5842c35
+     - 2cbe8842a0eb
    * - ``trf_port_typical.lib``
      - timing view of the partition, for the top's netlist
      - 1.3
@@ -441,7 +441,7 @@ Views
    * - ``tolosar_trf_fast.lib``
      - timing view of the block
      - 2.5
-     - 5f86244deba5
+     - 3f11b16c27cc
    * - ``trf_port_fast.lib``
      - timing view of the partition, for the top's netlist
      - 1.3
@@ -453,38 +453,38 @@ Views
    * - ``trf_port_slow.spef``
      - parasitics of each partition
      - 49.4
-     - b57ddbb61e1d
+     - a436d527d1fd
    * - ``trf_port_typical.spef``
      - parasitics of each partition
      - 49.4
-     - 36bcae4f37c2
+     - ac2d0b25386c
    * - ``trf_port_fast.spef``
      - parasitics of each partition
      - 49.4
-     - b43274aeb23d
+     - dbc753326cb6
    * - ``tolosar_trf.v``
      - netlist of the top
      - 1.1
-     - 243d9040ec6e
+     - 4617d0a49667
    * - ``tolosar_trf_slow.spef``
      - parasitics of the top
      - 11.0
-     - 602cad939435
+     - 6ba22265bf25
    * - ``tolosar_trf_typical.spef``
      - parasitics of the top
      - 11.0
-     - 0a8f52e8a7f8
+     - 6f3163b09e45
    * - ``tolosar_trf_fast.spef``
      - parasitics of the top
      - 11.0
-     - 4fa1a10589d9
+     - b0720a5b6634
    * - ``tolosar_trf.func.sdc``
      - constraints
      - 0.3
-     - fd514fade2fb
+     - 189c8e20a3d2
    * - ``tolosar_trf.shift.sdc``
      - constraints
      - 0.3
-     - 5e045a61cb35
+     - f1017297bcc3
 
 .. figures: end

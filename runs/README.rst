@@ -195,3 +195,14 @@ figure. Commits are those of the inputs.
      - -
      - -
      - `clock-results <clock-results.rst>`_
+   * - release-1
+     - f41ac79
+     - both
+     - SIGNOFF PASS, release bars
+     - +0.701 / +0.086
+     - 0
+     - +0.069 / +0.155
+     - 0
+     - 0
+     - 63.0%
+     - `release-1 <release-1.rst>`_
