@@ -49,6 +49,55 @@ The project's checks gave flat setup and hold of +0.074 / +0.311 ns (func, slow)
 and +2.178 / +0.096 ns (shift, worst corner), a worst clock-tree transition of 0.168 ns in the partition and 0.184 ns
 at the top (limit 0.25), and a ``clk_src`` insertion delay of 2.99 ns at the slow corner.
 
+Hand-off views timed alone
+--------------------------
+
+``make handoff handoff-compare`` in the same checkout built the views of both levels and timed the top in a plain
+OpenSTA session that read only the kit's Liberty and ``build/handoff`` (the top's netlist, the partition's timing
+views, the stand-alone constraints of each mode and the top's parasitics). Its worst slack against the release run's
+sign-off report of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sign-off / hand-off (ns)
+     - hold, sign-off / hand-off (ns)
+     - largest difference
+   * - func, slow
+     - +0.0857 / +0.0857
+     - +0.5403 / +0.5403
+     - 0.01%
+   * - func, typical
+     - +2.0895 / +2.0890
+     - +0.3135 / +0.3131
+     - 0.12%
+   * - func, fast
+     - +2.4337 / +2.4374
+     - +0.1762 / +0.1752
+     - 0.59%
+   * - shift, slow
+     - +2.1628 / +2.1628
+     - +0.5296 / +0.5270
+     - 0.50%
+   * - shift, typical
+     - +3.9249 / +3.9249
+     - +0.2829 / +0.2814
+     - 0.52%
+   * - shift, fast
+     - +4.8902 / +4.8902
+     - +0.1554 / +0.1561
+     - 0.43%
+
+::
+
+  HANDOFF COMPARE PASS: 12 figures within 2% of sign-off's
+
+The small differences come from the budgets' reference pin, which the hand-off constraints fix to one register for
+all corners where sign-off picks one for each corner. The same comparison with every setup uncertainty of the
+functional constraints raised by 0.1 ns fails (``make handoff-compare-bad``). The manifest of the views names commit
+f41ac79 and the hashes of both final DEFs, which equal those of signoff-3.
+
 What the release bars changed
 -----------------------------
 
