@@ -2292,6 +2292,86 @@ module tolosar_trf_tb;
     end
   endtask
 
+  // Values on channels 0x60 to 0x63 whose records fill exactly the given number of buffer words, the flush word
+  // included, when nothing is dropped. An odd count is evened with a transaction that no comparator takes.
+  function automatic void plan_words(input int words, output logic [63:0] values [$]);
+    logic [63:0]   stream [$];
+    logic [63:0]   previous [4];
+    logic [127:0]  encoded [$];
+    logic [127:0]  care [$];
+    coding_stats_t stats;
+    int            low;
+    int            high;
+
+    values = {};
+    if (words == 0)
+      return;
+
+    // differences of 4 to 6 bytes
+    foreach (previous[i])
+      previous[i] = random_on_channel(8'h60 + 8'(i));
+    for (int i = 0; i < words * WORD_BITS / record_bits(4) + 8; i++) begin
+      int index;
+      index = random_below(4);
+      previous[index] = next_value(previous[index], 8'h60 + 8'(index), 4 + random_below(3));
+      stream.push_back(previous[index]);
+    end
+
+    // shortest prefix that reaches the count, which one record can raise by one word at most
+    low = 1;
+    high = stream.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      values = {};
+      for (int i = 0; i < middle; i++)
+        values.push_back(stream[i]);
+      encode_stream(values, encoded, care, stats);
+      if (encoded.size() >= words)
+        high = middle;
+      else
+        low = middle + 1;
+    end
+    values = {};
+    for (int i = 0; i < low; i++)
+      values.push_back(stream[i]);
+    if (values.size() % 2 == 1)
+      values.push_back(random_on_channel(FILLER_CHANNEL));
+  endfunction
+
+  // One capture with a planned number of words on each port, frozen by force once the traffic has ended
+  task automatic exact_fill(input int words [PORTS]);
+    for (int p = 0; p < port_count; p++) begin
+      logic [63:0] values [$];
+      plan_words(words[p], values);
+      push_values(p, values, 0);
+    end
+    wait_beats_sent();
+    wait_cycles(60);
+    force_trigger();
+    drain_and_check();
+
+    for (int p = 0; p < port_count; p++) begin
+      header_t header;
+      bit      wrapped;
+      int      count;
+      int      oldest;
+      int      offset;
+      wrapped = words[p] > BUFFER_WORDS;
+      count = wrapped ? BUFFER_WORDS : words[p];
+      oldest = wrapped ? words[p] % BUFFER_WORDS : 0;
+      offset = wrapped ? (SEGMENT_WORDS - words[p] % SEGMENT_WORDS) % SEGMENT_WORDS : 0;
+      check_register(port_address(p, REG_WORDS_WRITTEN), 32'(words[p]));
+      check_register(port_address(p, REG_PORT_STATUS), {29'd0, wrapped, 2'b01}, 32'h0000_0007);
+      header = parse_header(drain_header[p]);
+      if (header.word_count != count || header.oldest != oldest || header.offset != offset
+          || header.wrapped != wrapped)
+        fail($sformatf("port %0d, %0d words written: header count %0d, oldest %0d, offset %0d, wrapped %0d, %s",
+                       p, words[p], header.word_count, header.oldest, header.offset, header.wrapped,
+                       $sformatf("expected %0d, %0d, %0d, %0d", count, oldest, offset, wrapped)));
+    end
+  endtask
+
   task automatic run_wrap();
     logic [63:0] planned [$];
     logic [63:0] loose [$];
@@ -2331,6 +2411,19 @@ module tolosar_trf_tb;
                      encode_totals[0].pad_exact, encode_totals[0].pad_short, encode_totals[0].pad_coded));
     if (decoded_totals.closings < 4)
       fail($sformatf("only %0d segment closings decoded", decoded_totals.closings));
+
+    // exactly full, one word short and one word over
+    wait_cycles(10);
+    set_trigger(0, 1'b0);
+    arm();
+    host_ready_percent = 100;
+    clear_all_comparators();
+    for (int p = 0; p < port_count; p++)
+      set_comparator(p, 0, SEGMENT_CHANNELS, SEGMENT_CHANNEL_MASK, 3);
+    exact_fill('{BUFFER_WORDS, BUFFER_WORDS, BUFFER_WORDS, BUFFER_WORDS});
+    wait_cycles(10);
+    arm();
+    exact_fill('{BUFFER_WORDS - 1, BUFFER_WORDS + 1, 0, 0});
   endtask
 
   // TRIGGER
