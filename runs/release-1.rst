@@ -107,8 +107,11 @@ What the release bars changed
 - The top's control draw held one mutant that the earlier runs did not draw, and it survived: 111, ``buffer_write``
   stuck at 1 in the logic of ``u_port1.u_trace_buffer.wrapped``. It sets the wrapped flag one half-rate edge after the
   buffer fills, where the design sets it on the first word written over. The two differ only when a port writes
-  exactly as many words as the buffer holds and then stops, which no run of the bench does. The draw passed its bar
-  (90%, at least 70%).
+  exactly as many words as the buffer holds and then stops, which no run of the bench did: across the 188 drains of
+  the 12 runs the nearest counts were 494 and 1,005 words. The draw passed its bar (90%, at least 70%). After the
+  release, commit 1eb3284 adds captures of exactly 511, 512 and 513 words to the wrap run. A copy of the RTL with the
+  mutation made by hand in ``u_port1`` fails it (``port 1: header wrapped 1 with WORDS_WRITTEN 512``), and every run
+  passes on the RTL. Sign-off refuses ``--release`` with ``--only``, so the release draw itself was not run again.
 
 Not run
 -------

@@ -68,7 +68,9 @@ Open, and written down in the run records:
   timestamp's middle carry (16) are caught only by the project's clock phase runs and the timestamp's unit bench.
   Five are equivalent and one (partition 99) only moves a write by a cycle that the specification leaves free, by
   arguments from reading the RTL, not by proof (signoff-3). The release's control draw held one more (top 111, the
-  wrapped flag of a buffer filled exactly), which no run of the bench reaches (release-1).
+  wrapped flag of a buffer filled exactly), which no run of the bench reached. Commit 1eb3284, after the release,
+  adds captures of exactly 511, 512 and 513 words to the wrap run, which fail on a hand-made copy of that mutant.
+  Sign-off refuses a release run of the mutants alone, so the release draw was not run again (release-1).
 - Power and static drop rest on the SRAMs' Liberty and, at the top, on the partition's own run, so they are
   estimates. Density was not checked.
 - The related-clock skew at crossing flops inside a partition rose to 0.25 to 0.32 ns on the longer band (limit 0.6).
