@@ -3,28 +3,54 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PATCH = ROOT / "tests/cases/timestamp_unit/middle_full_bit12.patch"
+CASES = ROOT / "tests/cases"
 
 
-def run_bench(out, *rtl):
-    result = subprocess.run(["bash", "tools/run_timestamp_unit.sh", "--out", str(out), *map(str, rtl)], cwd=ROOT,
+def run_bench(unit, out, *rtl):
+    result = subprocess.run(["bash", "tools/run_unit_bench.sh", unit, "--out", str(out), *map(str, rtl)], cwd=ROOT,
                             capture_output=True, text=True, timeout=300, check=False)
     print(result.stdout + result.stderr)
     return result
 
 
-def test_passes_on_rtl(tmp_path):
-    result = run_bench(tmp_path)
+def patched_copy(tmp_path, unit, patch):
+    copy = tmp_path / f"{unit}.sv"
+    shutil.copy(ROOT / f"rtl/{unit}.sv", copy)
+    subprocess.run(["patch", str(copy), str(CASES / patch)], check=True, capture_output=True)
+    return copy
+
+
+def test_timestamp_passes_on_rtl(tmp_path):
+    result = run_bench("timestamp", tmp_path)
     assert result.returncode == 0
     assert "TIMESTAMP UNIT PASS" in result.stdout
 
 
-def test_fails_on_middle_full_compare_with_bit_12_inverted(tmp_path):
-    copy = tmp_path / "timestamp.sv"
-    shutil.copy(ROOT / "rtl/timestamp.sv", copy)
-    subprocess.run(["patch", str(copy), str(PATCH)], check=True, capture_output=True)
+def test_timestamp_fails_on_middle_full_compare_with_bit_12_inverted(tmp_path):
+    copy = patched_copy(tmp_path, "timestamp", "timestamp_unit/middle_full_bit12.patch")
     assert "~count_middle[12]" in copy.read_text()
-    result = run_bench(tmp_path / "out", copy)
+    result = run_bench("timestamp", tmp_path / "out", copy)
     assert result.returncode != 0
     assert "timestamp mismatch in middle carry from 0000fffefff0" in result.stdout
     assert "TIMESTAMP UNIT FAIL" in result.stdout
+
+
+def test_event_counter_passes_on_rtl(tmp_path):
+    result = run_bench("event_counter", tmp_path)
+    assert result.returncode == 0
+    assert "EVENT COUNTER UNIT PASS" in result.stdout
+
+
+def test_event_counter_fails_when_high_half_counts_past_saturation(tmp_path):
+    copy = patched_copy(tmp_path, "event_counter", "event_counter_unit/high_past_saturation.patch")
+    assert "end else if (event_valid) begin" in copy.read_text()
+    result = run_bench("event_counter", tmp_path / "out", copy)
+    assert result.returncode != 0
+    assert "count mismatch in saturation from fffffffe" in result.stdout
+    assert "count is 0000ffff, expected ffffffff" in result.stdout
+    assert "EVENT COUNTER UNIT FAIL" in result.stdout
+
+
+def test_unknown_unit_is_refused(tmp_path):
+    result = run_bench("ranker", tmp_path)
+    assert result.returncode == 2
