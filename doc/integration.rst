@@ -13,7 +13,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed layouts into ``build/handoff``. Its ``manifest.txt`` names the
-commit, the layouts and the hash of every view.
+commit, the layouts and the hash of every view. The GDS and the SPEF files carry the time they were written, so their
+hashes change with every build. The other views repeat exactly from the same layouts.
 
 .. list-table::
    :header-rows: 1

@@ -206,3 +206,14 @@ figure. Commits are those of the inputs.
      - 0
      - 63.0%
      - `release-1 <release-1.rst>`_
+   * - signoff-4
+     - 13333a0, 23d6a6d
+     - both
+     - SIGNOFF PASS, release bars
+     - +0.701 / +0.086
+     - 0
+     - +0.069 / +0.155
+     - 0
+     - 0
+     - 63.0%
+     - `signoff-4 <signoff-4.rst>`_

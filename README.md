@@ -12,7 +12,8 @@ partition (`trf_port`, placed four times) under a top level (`tolosar_trf`), on 
 an empty build folder) gave SIGNOFF PASS under the release bars for `trf_port` and then for `tolosar_trf`, and the
 exception check, the project's 85 checks, the four-state reset check, the scan shift simulation, the clock phase runs,
 the timestamp's unit bench and the strict antenna deck all passed. `signoff/pending` is empty. The record is
-`runs/release-1.rst`.
+`runs/release-1.rst`. The same run on commits 13333a0 and 23d6a6d, after the build folder was lost with the
+machine, wrote the same layouts and figures and passed again (`runs/signoff-4.rst`).
 
 ## Targets and results
 
@@ -64,13 +65,14 @@ Open, and written down in the run records:
 
 - The top's setup margin is thin (+0.086 ns): a weak gate in the trigger sequencer drives a long net in the narrow
   strip (route-3).
-- Sign-off keeps nine mutants as survivors in the release run. The top's half-rate enable stage (14) and the
-  timestamp's middle carry (16) are caught only by the project's clock phase runs and the timestamp's unit bench.
-  Five are equivalent and one (partition 99) only moves a write by a cycle that the specification leaves free, by
-  arguments from reading the RTL, not by proof (signoff-3). The release's control draw held one more (top 111, the
-  wrapped flag of a buffer filled exactly), which no run of the bench reached. Commit 1eb3284, after the release,
-  adds captures of exactly 511, 512 and 513 words to the wrap run, which fail on a hand-made copy of that mutant.
-  Sign-off refuses a release run of the mutants alone, so the release draw was not run again (release-1).
+- Sign-off keeps nine mutants as survivors in the release draw of commit 23d6a6d. The top's half-rate enable stage
+  (14), the timestamp's middle carry (16) and the ranker's record counter past saturation (partition 7) are caught
+  only by the project's clock phase runs and the unit benches of the timestamp and the event counter, which sign-off
+  does not count. Five are equivalent and one (partition 99) only moves a write by a cycle that the specification
+  leaves free, by arguments from reading the RTL, not by proof (signoff-3, signoff-4). The draw moved after the
+  release with the RTL unchanged. The release's control draw held a survivor (top 111, the wrapped flag of a buffer
+  filled exactly) that the captures of exactly 511, 512 and 513 words added in commit 1eb3284 now catch, and that no
+  later draw held (release-1).
 - Power and static drop rest on the SRAMs' Liberty and, at the top, on the partition's own run, so they are
   estimates. Density was not checked.
 - The related-clock skew at crossing flops inside a partition rose to 0.25 to 0.32 ns on the longer band (limit 0.6).
@@ -89,9 +91,9 @@ the layout and scan targets, the equivalence of the last netlists, the project's
 
 `make signoff` rebuilds both levels from their synthesized netlists to GDS, runs the sign-off command on the partition
 and on the top (`SIGNOFF_ARGS=--release` for the release bars), then the exception check, the project's checks, the
-four-state reset check, the scan shift simulation, the clock phase runs, the timestamp's unit bench and the strict
-antenna deck. It runs outside CI. `make handoff` writes the views that chip integration takes, and
-`make handoff-compare` times them alone against the sign-off report (`doc/integration.rst`).
+four-state reset check, the scan shift simulation, the clock phase runs, the unit benches of the timestamp and the
+event counter, and the strict antenna deck. It runs outside CI. `make handoff` writes the views that chip
+integration takes, and `make handoff-compare` times them alone against the sign-off report (`doc/integration.rst`).
 
 The project needs the PDK in `$PDK_ROOT/ihp-sg13g2`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with pytest, the
 sign-off command `signoff`, and the team's synthesis, layout, simulation and equivalence tools. `tools/README.rst`
@@ -102,7 +104,7 @@ names those four, with their versions and the step each one runs.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `trf_pkg.sv` holds the sizes |
-| `tb/` | the top-level testbench with its clock phase check, the reset check, scan shift and timestamp unit benches, the clock-gate model for simulation |
+| `tb/` | the top-level testbench with its clock phase check, the reset check, scan shift, timestamp and event counter unit benches, the clock-gate model for simulation |
 | `model/` | the Python reference model, record decoder and readout checker |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout flow, one Tcl script per stage, the floorplan numbers, the hand-off scripts and layout checks |
