@@ -37,7 +37,7 @@ if {[info exists ::env(DB_IN)]} {
 
 # CONSTRAINTS
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_corner_rc $platform_dir/setRC.tcl $corners
 set_dont_use $dont_use
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)

@@ -41,3 +41,74 @@ set power_net VDD
 set ground_net VSS
 set power_pins {^VDD$ ^VDD!$ ^VDDARRAY!$}
 set ground_pins {^VSS$ ^VSS!$}
+
+# WIRE CORNERS
+# The kit's extraction rules and the platform's layer values are nominal. The slow corner takes 12%
+# more wire capacitance and the fast corner 12% less, the spread of the kit's other rule sets and the
+# way sign-off reads its corners; the typical corner takes them as they are. The stages estimate, and
+# the views and reports extract, with the same spread, so that the repairs see the wires that sign-off
+# times.
+set wire_cap_scale [dict create slow 1.12 typical 1.0 fast 0.88]
+
+proc corner_cap_scale {corner} {
+  global wire_cap_scale
+  if {![dict exists $wire_cap_scale $corner]} {
+    error "no wire capacitance scale for corner '$corner'"
+  }
+  return [dict get $wire_cap_scale $corner]
+}
+
+# Sets the layer and wire values of an RC script once for each corner, with its capacitance scaled.
+# Its via values are left out: they would overwrite the technology LEF's resistance per cut in the
+# database (the platform's are a tenth of the kit's, 2 against 20 ohms for Via1), and extraction and
+# sign-off take the kit's. A line that is neither a comment nor a set_layer_rc or set_wire_rc command,
+# or a wire or layer line without a capacitance to scale, stops the stage.
+proc set_corner_rc {rc_script corners} {
+  set channel [open $rc_script]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach corner $corners {
+    set scale [corner_cap_scale $corner]
+    set done 0
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        error "$rc_script: cannot scale '$line'"
+      }
+      if {[lsearch -exact $words -via] >= 0} {
+        continue
+      }
+      set at [lsearch -exact $words -capacitance]
+      if {$at < 0} {
+        error "$rc_script: no capacitance to scale in '$line'"
+      }
+      incr at
+      lset words $at [expr {[lindex $words $at] * $scale}]
+      {*}$words -corner $corner
+      incr done
+    }
+    if {!$done} {
+      error "$rc_script: no layer or wire values"
+    }
+  }
+}
+
+# Writes FILE_CORNER.spef beside a nominal SPEF, with the corner's capacitance unit, and returns its path.
+proc corner_spef {nominal corner} {
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  set scale [corner_cap_scale $corner]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "$nominal has no *C_UNIT 1 PF line"
+  }
+  set path "[file rootname $nominal]_$corner.spef"
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  return $path
+}

@@ -11,7 +11,8 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $::env(CHECK_DEF)
 
 # PARASITICS
-source $platform_dir/setRC.tcl
+# The vias keep the technology LEF's resistance per cut, as sign-off takes them; the platform's RC script
+# would set a tenth of it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$level.spef
 
