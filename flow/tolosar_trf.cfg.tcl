@@ -67,7 +67,10 @@ set clock_match_step 0.12         ;# one delay buffer, slow corner
 set hold_margin 0.2               ;# fast corner
 set test_pins {test_mode scan_en}  ;# held low in the functional mode
 set mode_sdc constraints/func_mode.sdc    ;# test pins held, as sign-off times them
-set setup_margin 0.3              ;# sign-off reads the slow corner with its largest wire RC
+set setup_margin 0.3              ;# kept in hand over the estimates for the routed wires
+# The strip holds three times its cells' area free (24.9% utilization), so the repairs may spend cell area
+# on speed: each percent of the period is worth this many percent of area, far from the target.
+set area_for_speed 20
 set sram_hold_uncertainty 0.1     ;# at the SRAM clock pins while hold is repaired, in place of 0.05
 
 # ROUTING
