@@ -217,3 +217,25 @@ figure. Commits are those of the inputs.
      - 0
      - 63.0%
      - `signoff-4 <signoff-4.rst>`_
+   * - route-4
+     - ef09476, 591cfbf
+     - both
+     - routed, flow's reports
+     - +0.565 / +0.200
+     - 0
+     - +0.082 / +0.132
+     - 0
+     - 0
+     - 62.4%
+     - `route-4 <route-4.rst>`_
+   * - signoff-5
+     - 591cfbf
+     - both
+     - SIGNOFF PASS
+     - +0.563 / +0.206
+     - 0
+     - +0.083 / +0.118
+     - 0
+     - 0
+     - 62.4%
+     - `signoff-5 <signoff-5.rst>`_
