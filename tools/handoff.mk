@@ -193,3 +193,11 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call EQUIVALENCE_LEVEL,$(level))))
 # EQUIVALENCE OF BOTH NETLISTS OF EACH LEVEL
 .PHONY: equivalence
 equivalence: eqcheck eqcheck-final
+
+# ERRATUM OF RELEASE 1.0
+# Release 1.0 from its own commit, timed with each corner's wires: its top by partition views written
+# again that way, its hand-off rebuilt on them, and its two levels flat (runs/release-1.1.rst). Needs
+# the repository's history; writes build/erratum.
+.PHONY: erratum-1.0
+erratum-1.0:
+	bash tools/erratum.sh f41ac79
