@@ -50,6 +50,80 @@ pin of the top's register whose clock arrival is nearest the mean arrival at eve
 the mean arrival, as sign-off counts it. Sign-off picks that register for each corner on its own, which moves a
 port's slack by a few picoseconds at most.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 is commit b346add, and release 1.0 commit f41ac79. The RTL, the constraints, the outline, the pins, the
+supply straps and the keep-out are those of release 1.0. The layouts inside are new, because the flow now estimates and
+extracts each corner's wires as sign-off reads them, and the top's repairs may spend its free area on speed.
+
+The chip replaces every file of the hand-off with that of release 1.1. All of them have new hashes (Views, below):
+
+- the GDS, the netlists and the parasitics of both levels, which follow the new layouts;
+- the abstract, whose size, pins, layers and blockages are unchanged and whose pins carry new antenna areas;
+- the constraints, in which only the reference register of each port budget moved, and with it nothing that the chip
+  sets;
+- the six timing views, ``tolosar_trf_CORNER.lib`` and ``trf_port_CORNER.lib``.
+
+Unchanged: the outline of 3741.48 x 2494.32 um, the layer, span and shape of every pin, the TopMetal1 straps, the
+keep-out and the port budgets. The insertion delay that the chip balances ``clk_src`` to is now 3.123 ns at the slow
+corner and 1.341 ns at the fast one, where release 1.0 had 2.993 and 1.248 ns (Clock insertion): the chip balances
+to the new figures.
+
+Erratum for release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+What was wrong. Release 1.0's partition timing views were written by the flow with the kit's nominal wire capacitance
+at every corner, where sign-off takes 12% more at the slow corner and 12% less at the fast one, and with a tenth of the
+kit's via resistance. Sign-off of the top times the partitions by these views, so release 1.0's sign-off of the top
+read the partitions' boundary arcs from them, and the block's own timing views were written on them too. The
+project's flat-timing check of release 1.0 read the same wires.
+
+Which views. Of release 1.0's hand-off, the six timing views (``trf_port_CORNER.lib`` and ``tolosar_trf_CORNER.lib``)
+carry the error. The GDS, the abstract, the netlists and the parasitics do not: the parasitics are extracted afresh,
+with the kit's via resistance and each corner's capacitance. The constraints, written again on corrected views, came
+out the same file for file.
+
+The figures. ``make erratum-1.0`` rebuilds release 1.0 from its commit (the same final layouts, by hash), writes the
+partition's timing views again with each corner's wires, and times release 1.0's top by sign-off's timing checks with
+either set. Worst slack in ns, setup / hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - with release 1.0's views
+     - with corrected views
+   * - func, slow
+     - +0.0857 / +0.5403
+     - +0.0857 / +0.5403
+   * - func, typical
+     - +2.0895 / +0.3135
+     - +2.0895 / +0.3135
+   * - func, fast
+     - +2.4337 / +0.1762
+     - +2.4657 / +0.1762
+   * - shift, slow
+     - +2.1628 / +0.5296
+     - +2.1628 / +0.5343
+   * - shift, typical
+     - +3.9249 / +0.2829
+     - +3.9249 / +0.2829
+   * - shift, fast
+     - +4.8902 / +0.1554
+     - +4.8902 / +0.1510
+
+Release 1.0 meets every timing target on the corrected views, and timed flat with each corner's wires as well
+(worst flat setup +0.036 ns, func, slow; worst flat hold +0.085 ns, shift, fast). Release 1.0's hand-off, timed
+alone, lay within 0.59% of the left column, and the hand-off built on the corrected views within 0.59% of the right
+one. So release 1.0's timing views read the block at most 0.032 ns pessimistic in setup, and 0.0044 ns optimistic in
+hold at the fast corner in shift mode.
+
+What a chip that took release 1.0 does. If it stays on release 1.0, it replaces the six timing views with those that
+``make erratum-1.0`` writes (``build/erratum/handoff-corrected``) and repeats any timing of the block's scan pins at
+the fast corner that it closed with less than 0.005 ns of hold margin. Nothing else changes: the other views of
+release 1.0 stand. If it moves to release 1.1, it replaces every view, as above.
+
 Placement
 ---------
 
@@ -60,6 +134,9 @@ gives the layer and span of each group.
 
 The block routes its signals up to TopMetal1, and the abstract blocks Metal1 to TopMetal1 over the whole block except
 the keep-out. TopMetal2 is left free for the chip.
+
+The block carries no metal or active fill. The chip's fill covers it, and the kit's density rules are judged on the
+filled chip, since they were not run on the block.
 
 Keep-out
 ~~~~~~~~
@@ -246,7 +323,7 @@ run through the partitions, 16 and 17 hold the top's registers on the related cl
 Figures of the current layout
 -----------------------------
 
-These figures come from the layouts and hand-off of commit f41ac79. ``make handoff-figures`` prints
+These figures come from the layouts and hand-off of commit b346add. ``make handoff-figures`` prints
 them, and they are printed again after every layout run.
 
 The outline is 3741.48 x 2494.32 um, and every coordinate below counts from its south-west corner.
@@ -393,16 +470,16 @@ From the ``clk_src`` pin to the latest register, as the project's checks measure
      - fast
      - limit
    * - ``clk_src``
-     - 2.993 ns
-     - 1.248 ns
+     - 3.123 ns
+     - 1.341 ns
      - <= 5.1 ns
    * - ``clk_div2``
-     - 3.275 ns
-     - 1.351 ns
+     - 3.240 ns
+     - 1.366 ns
      - <= 5.1 ns
    * - ``clk_div4``
-     - 3.166 ns
-     - 1.322 ns
+     - 3.098 ns
+     - 1.313 ns
      - <= 5.1 ns
 
 Views
@@ -417,75 +494,75 @@ Views
      - sha256
    * - ``tolosar_trf.gds``
      - layout, partitions, SRAMs and cells merged
-     - 70.2
-     - 0f2c279589f1
+     - 69.2
+     - 2eab298c60fe
    * - ``tolosar_trf.lef``
      - abstract
      - 0.3
-     - 5298719724a5
+     - bb6064b4ad08
    * - ``tolosar_trf_slow.lib``
      - timing view of the block
      - 2.6
-     - 765d1b98258b
+     - f6bd6a1923fd
    * - ``trf_port_slow.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
-     - 411fcb321479
+     - b2228be1bf18
    * - ``tolosar_trf_typical.lib``
      - timing view of the block
      - 2.6
-     - 2cbe8842a0eb
+     - aa2177211ec1
    * - ``trf_port_typical.lib``
      - timing view of the partition, for the top's netlist
-     - 1.3
-     - 4f53940862d4
+     - 1.2
+     - 126715966224
    * - ``tolosar_trf_fast.lib``
      - timing view of the block
      - 2.5
-     - 3f11b16c27cc
+     - a418ff42cbb9
    * - ``trf_port_fast.lib``
      - timing view of the partition, for the top's netlist
-     - 1.3
-     - 53d3ae6b3784
+     - 1.2
+     - e3fd7f904a5c
    * - ``trf_port.v``
      - netlist of the partition
-     - 6.0
-     - 9d4080ecbe88
+     - 5.9
+     - 0531b25ac671
    * - ``trf_port_slow.spef``
      - parasitics of each partition
-     - 49.4
-     - a436d527d1fd
+     - 48.5
+     - ab54daa666e6
    * - ``trf_port_typical.spef``
      - parasitics of each partition
-     - 49.4
-     - ac2d0b25386c
+     - 48.5
+     - db3d01ae4e48
    * - ``trf_port_fast.spef``
      - parasitics of each partition
-     - 49.4
-     - dbc753326cb6
+     - 48.5
+     - c222ee4d70ee
    * - ``tolosar_trf.v``
      - netlist of the top
      - 1.1
-     - 4617d0a49667
+     - 21518c15defe
    * - ``tolosar_trf_slow.spef``
      - parasitics of the top
-     - 11.0
-     - 6ba22265bf25
+     - 11.2
+     - 74a46eac0463
    * - ``tolosar_trf_typical.spef``
      - parasitics of the top
-     - 11.0
-     - 6f3163b09e45
+     - 11.2
+     - e9fece5c1fce
    * - ``tolosar_trf_fast.spef``
      - parasitics of the top
-     - 11.0
-     - b0720a5b6634
+     - 11.2
+     - 08bc8e3e25ac
    * - ``tolosar_trf.func.sdc``
      - constraints
      - 0.3
-     - 189c8e20a3d2
+     - 5853e1662bca
    * - ``tolosar_trf.shift.sdc``
      - constraints
      - 0.3
-     - f1017297bcc3
+     - 321bb8e6b5b8
 
 .. figures: end
