@@ -14,12 +14,12 @@
 #   5. Runs this commit's flat-timing check on 1.0's two final DEFs.
 #
 # Every step must pass or the script exits non-zero; step 4's comparisons print their verdict and the
-# script goes on, since the figures are what is asked of it. Usage: tools/erratum.sh [COMMIT]
+# script goes on, since the figures are what is asked of it. Usage: [ERRATUM_OUT=FOLDER] tools/erratum.sh [COMMIT]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 release=${1:-f41ac79}
-out=build/erratum
+out=${ERRATUM_OUT:-build/erratum}
 src=$out/src
 threads=4
 partition_def_sha=7959ad86d77d5dd8948d02296f8729b78bbf429961470d16f8bc67d8981c0d26
