@@ -239,3 +239,25 @@ figure. Commits are those of the inputs.
      - 0
      - 62.4%
      - `signoff-5 <signoff-5.rst>`_
+   * - erratum-1.0
+     - f41ac79, timed by 3575e4a
+     - both
+     - release 1.0 timed with each corner's wires
+     - +0.086 (top) / +0.036 (flat)
+     - 0
+     - +0.151 (top) / +0.085 (flat)
+     - -
+     - -
+     - 63.0%
+     - `release-1.1 <release-1.1.rst>`_
+   * - release-1.1
+     - b346add
+     - both
+     - SIGNOFF PASS, release bars
+     - +0.563 / +0.206
+     - 0
+     - +0.083 / +0.118
+     - 0
+     - 0
+     - 62.4%
+     - `release-1.1 <release-1.1.rst>`_
