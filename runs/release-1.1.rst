@@ -177,9 +177,9 @@ commit b346add and the two final DEFs above. Worst slack against the release run
 
   HANDOFF COMPARE PASS: 12 figures within 2% of sign-off's
 
-The hold differences are larger than release 1.0's (0.59% at most), and they come from the same place: the
-hand-off constraints fix each port budget to one reference register for all corners, where sign-off picks one for
-each corner. The first run of the hand-off happened while the pictures of ``doc/images`` were redrawn in the same
+The hold differences are larger than release 1.0's (0.59% at most). Release 1.0's came from the reference register
+of the port budgets, which the hand-off constraints fix for all corners where sign-off picks one for each corner; we
+take that to be the cause here too, but did not trace these paths. The first run of the hand-off happened while the pictures of ``doc/images`` were redrawn in the same
 checkout, so its manifest named ``b346add-dirty``. The manifest was then written again with the pictures restored;
 no view was rebuilt and the comparison gave the same table.
 
@@ -301,8 +301,9 @@ Flat, with each corner's wires (the project's check, slow and fast corners), wor
 
 Release-1 gave shift only as its worst over both corners (+2.178 / +0.096). The flat setup figure ends at
 ``u_trigger_sequencer.trigger_time[31]`` on the path through ``_05703_`` that route-3 and route-4 describe. On that
-path the flat check reads the launching clock 0.06 ns later and the capturing clock 0.04 ns later than the top's
-sign-off, which gives +0.0857 ns there; we did not trace that difference further.
+path the flat check reads the launching clock 0.062 ns later, the capturing clock 0.039 ns later and the data path
+0.028 ns longer than the top's sign-off, which gives +0.0857 ns there (the two reports' path listings); we did not
+trace those differences further.
 
 So release 1.0 meets every timing target on the corrected wires, flat and by views. The flat func setup margin at the
 slow corner was +0.036 ns where release-1 wrote +0.074 ns, and the flat hold margin at the fast corner +0.085 ns
