@@ -230,6 +230,7 @@ module trf_port
     .clk_src         (clk_src),
     .clk_div2        (clk_div2),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .packer_empty    (packer_empty),

@@ -5,6 +5,7 @@ module word_queue
   input  logic                 clk_write,
   input  logic                 clk_read,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 clear,
   input  logic                 write_valid,
   input  logic [WORD_BITS-1:0] write_data,
@@ -42,9 +43,21 @@ module word_queue
     end
   end
 
-  always_ff @(posedge clk_write) begin
-    if (write_valid) begin
-      storage[write_pointer[INDEX_BITS-1:0]] <= write_data;
+  // STORAGE
+  // Each word has its own clock gate, opened only in the cycle that writes it, so the 2,048 storage
+  // flops hold their value without a multiplexer and take no clock edge while they hold.
+  for (genvar w = 0; w < QUEUE_WORDS; w++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_write),
+      .enable      (write_valid && (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(w))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[w] <= write_data;
     end
   end
 
