@@ -24,6 +24,9 @@ LAYOUT_SOURCES_9_global_route := $(LAYOUT_SOURCES_8_clock)
 LAYOUT_SOURCES_10_detail_route := $(LAYOUT_SOURCES_8_clock)
 LAYOUT_SOURCES_11_finish := $(LAYOUT_SOURCES_8_clock)
 
+# Scripts and tables that one level's stage reads beside those
+LAYOUT_SOURCES_trf_port_6_global := flow/unit_guides.tcl build/trf_port/units.tsv
+
 LAYOUT_NETLIST = build/$(1)/synth/$(1).v
 LAYOUT_SDC = constraints/$(1).sdc
 LAYOUT_SCRIPT = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
@@ -43,10 +46,11 @@ layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 # ONE STAGE
 # $(1) level, $(2) stage, $(3) the stage before it, or nothing for the first
 define LAYOUT_STAGE
-build/$(1)/$(2).sha256: layout-force $(if $(3),build/$(1)/$(3).odb,$(call LAYOUT_NETLIST,$(1))) $(LAYOUT_VIEWS_$(1))
+build/$(1)/$(2).sha256: layout-force $(if $(3),build/$(1)/$(3).odb,$(call LAYOUT_NETLIST,$(1))) $(LAYOUT_VIEWS_$(1)) \
+		$(LAYOUT_SOURCES_$(1)_$(2))
 	@mkdir -p build/$(1)/logs
 	@{ $(PNR) --version; echo "signoff aim $(PNR_SIGNOFF_AIM)"; \
-		sha256sum $(call LAYOUT_SCRIPT,$(1),$(2)) $(LAYOUT_SHARED) $(LAYOUT_HOOKS) $(LAYOUT_SOURCES_$(2)) \
+		sha256sum $(call LAYOUT_SCRIPT,$(1),$(2)) $(LAYOUT_SHARED) $(LAYOUT_HOOKS) $(LAYOUT_SOURCES_$(2)) $(LAYOUT_SOURCES_$(1)_$(2)) \
 		flow/$(1).cfg.tcl $(call LAYOUT_SDC,$(1)) $(if $(3),build/$(1)/$(3).odb,$(call LAYOUT_NETLIST,$(1))) $(LAYOUT_VIEWS_$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
