@@ -18,6 +18,7 @@ IMAGE_LOGS = build/$*/logs
 images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 doc/images/tolosar_trf_placed.png doc/images/tolosar_trf_routed.png: build/trf_port/trf_port.lef
+doc/images/trf_port_placed.png: build/trf_port/units.tsv
 doc/images/%_placed.png: build/%/8_clock.def flow/picture.tcl flow/%.cfg.tcl
 	@mkdir -p $(@D) $(IMAGE_LOGS)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* IMAGE_VIEW=placed DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
@@ -84,3 +85,32 @@ test-layout: tests/cases/layout_bad/trf_port.def
 # The bad case takes the keep-out from the outline, so it follows the outline's numbers.
 tests/cases/layout_bad/trf_port.def: tests/cases/layout_bad/make_case.py flow/outline.tcl flow/trf_port.cfg.tcl
 	python3 tests/cases/layout_bad/make_case.py $@
+
+# UNIT GUIDES
+# Each cell of the partition's synthesized netlist with the unit that its registers, or the registers
+# that it feeds, belong to. Global placement holds each unit to its guide (flow/unit_guides.tcl).
+UNIT_LEF := $(GDS_PLATFORM)/lef/sg13g2_tech.lef $(GDS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(GDS_MACROS),$(GDS_SRAMS)/lef/$(macro).lef)
+
+build/trf_port/units.tsv: build/trf_port/synth/trf_port.v flow/unit_cells.py
+	python3 flow/unit_cells.py $< $(UNIT_LEF) --unit 'u_word_queue=u_trace_buffer.u_word_queue.*' \
+		--instances $@.new > build/trf_port/unit_cells.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# UNIT MEASUREMENT
+# Power by unit and class and routed wire by unit, read from a sign-off folder of the partition so
+# that every release is measured the same way.
+MEASURE_SIGNOFF := build/signoff/trf_port
+MEASURE_OUT := build/measure/trf_port
+
+.PHONY: measure-units test-measure-units
+
+measure-units:
+	@mkdir -p $(MEASURE_OUT)
+	SIGNOFF_DIR=$(abspath $(MEASURE_SIGNOFF)) OUT_DIR=$(abspath $(MEASURE_OUT)) \
+		openroad -no_splash -no_init -threads 1 -exit flow/measure_units.tcl > $(MEASURE_OUT)/measure.log 2>&1 \
+		|| { tail -20 $(MEASURE_OUT)/measure.log; exit 1; }
+	python3 flow/measure_units.py $(MEASURE_SIGNOFF) $(MEASURE_OUT)
+
+test-measure-units:
+	python3 -m pytest -q tests/test_measure_units.py

@@ -1,5 +1,10 @@
 source flow/load.tcl
 
+# UNIT GUIDES
+if {[info exists unit_arrangement]} {
+  source flow/unit_guides.tcl
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 
@@ -70,7 +75,18 @@ foreach {group clocks chains} $scan_groups {
 close $chain_report
 
 # TIMED PLACEMENT
-global_placement -timing_driven -density $place_density
+# The guides hold the first placement only. The timed placement goes on from its places without them,
+# because the buffers that it adds join no group and would be pushed out of every guide.
+set timed_start {}
+if {[info exists unit_arrangement]} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  set timed_start -skip_initial_place
+}
+global_placement -timing_driven {*}$timed_start -density $place_density
 
 write_db $build/6_global.odb
 write_def $build/6_global.def

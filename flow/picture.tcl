@@ -45,17 +45,29 @@ foreach blockage [$block getBlockages] {
 if {$view eq "placed"} {
 
   # UNITS
-  # A cell that kept its RTL name joins the first unit whose pattern it matches, so the drain
-  # registers of the trace buffer go to the drain before the rest of u_trace_buffer goes to the
-  # packer. Named cells of a unit without a group hold their neighbours back from the others.
+  # In the partition every cell of the synthesized netlist has its unit in the unit table, the one that
+  # global placement guided it by. Cells that layout added take their unit from their neighbours.
   if {$level eq "trf_port"} {
     set units {
-      ingress 0  "ingress, comparators"  {u_ingress.* u_comparators.*}
-      drain   3  "drain, configuration"  {u_config.* u_trace_buffer.drain_* u_trace_buffer.header_index*
-                                          u_trace_buffer.words_left* u_trace_buffer.low_* u_trace_buffer.high_*}
-      ranker  1  "ranker, compressor"    {u_ranker.* u_compressor.*}
-      packer  2  "packer, trace buffer"  {u_packer.* u_trace_buffer.*}
+      u_ingress       0  "ingress"                    {}
+      u_comparators   1  "comparators, configuration" {}
+      u_compressor    2  "compressor"                 {}
+      u_ranker        3  "ranker"                     {}
+      u_trace_buffer  5  "drain"                      {}
+      u_word_queue    6  "word queue"                 {}
+      u_packer        7  "packer"                     {}
     }
+    set unit_table [dict create]
+    set channel [open $unit_map]
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] name unit
+      if {$unit eq "u_config"} {
+        set unit u_comparators
+      }
+      dict set unit_table $name $unit
+    }
+    close $channel
+    set unit_names [lmap {unit group text patterns} $units {set unit}]
   } else {
     set gate_groups {}
     foreach inst [$block getInsts] {
@@ -73,6 +85,13 @@ if {$view eq "placed"} {
   set owner [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[info exists unit_table]} {
+      set plain [string map {\\ {}} $name]
+      if {[dict exists $unit_table $plain] && [dict get $unit_table $plain] in $unit_names} {
+        dict set owner $name [dict get $unit_table $plain]
+      }
+      continue
+    }
     foreach {unit group text patterns} $units {
       if {[lsearch -exact [lmap pattern $patterns {string match $pattern $name}] 1] >= 0} {
         dict set owner $name $unit

@@ -36,6 +36,8 @@ set macro_strap_pitch 20.0
 
 # GLOBAL PLACEMENT
 set place_density 0.62
+set unit_map build/trf_port/units.tsv   ;# each cell's unit, from the synthesized netlist
+set unit_arrangement folded
 
 # SCAN
 set scan_groups {

@@ -80,18 +80,11 @@ def unit_of(name, patterns, own):
     return name.split(".")[0]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Standard cells and their area per unit of a flat netlist.")
-    parser.add_argument("netlist")
-    parser.add_argument("lef", nargs="+", help="cell and macro LEF files")
-    parser.add_argument("--unit", action="append", default=[], metavar="LABEL=GLOB",
-                        help="count the instances that match GLOB as LABEL; the first match wins")
-    args = parser.parse_args()
+# ASSIGNMENT
 
-    area, outputs, blocks = read_lef(args.lef)
-    instances = read_netlist(args.netlist)
-    patterns = [tuple(item.split("=", 1)) for item in args.unit]
-    own = "(level's own)"
+def assign_units(instances, outputs, known, named, units, own):
+    """Return the units with every unnamed cell given one, and the count of cells that feed several."""
+    units = list(units)
 
     # CONNECTIVITY
     driver = {}
@@ -103,15 +96,12 @@ def main():
             else:
                 loads[net].append(index)
 
-    named = [not name.startswith("_") and master in area for master, name, pins in instances]
-    units = [unit_of(name, patterns, own) for master, name, pins in instances]
-
     # FAN-OUT
     # Logic is counted with the unit whose registers it feeds. Ports and blocks (the partitions) end a
     # cone without naming a unit.
     reached = {}
     for start in range(len(instances)):
-        if named[start] or start in reached or instances[start][0] not in area:
+        if named[start] or start in reached or instances[start][0] not in known:
             continue
         stack = [(start, False)]
         while stack:
@@ -126,11 +116,11 @@ def main():
                 reached[index] = None
                 stack.append((index, True))
                 stack.extend((load, False) for load in successors
-                             if not named[load] and instances[load][0] in area and load not in reached)
+                             if not named[load] and instances[load][0] in known and load not in reached)
                 continue
             found = set()
             for load in successors:
-                if instances[load][0] not in area:
+                if instances[load][0] not in known:
                     continue
                 if named[load]:
                     found.add(units[load])
@@ -151,7 +141,7 @@ def main():
                 if pin in outputs.get(instances[index][0], ()):
                     continue
                 source = driver.get(net)
-                if source is None or source in seen or instances[source][0] not in area:
+                if source is None or source in seen or instances[source][0] not in known:
                     continue
                 seen.add(source)
                 if named[source]:
@@ -172,6 +162,32 @@ def main():
             units[index] = own
         if found:
             shared += 1
+    return units, shared
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard cells and their area per unit of a flat netlist.")
+    parser.add_argument("netlist")
+    parser.add_argument("lef", nargs="+", help="cell and macro LEF files")
+    parser.add_argument("--unit", action="append", default=[], metavar="LABEL=GLOB",
+                        help="count the instances that match GLOB as LABEL; the first match wins")
+    parser.add_argument("--instances", metavar="FILE", help="also write each standard cell's unit, one per line")
+    args = parser.parse_args()
+
+    area, outputs, blocks = read_lef(args.lef)
+    instances = read_netlist(args.netlist)
+    patterns = [tuple(item.split("=", 1)) for item in args.unit]
+    own = "(level's own)"
+
+    named = [not name.startswith("_") and master in area for master, name, pins in instances]
+    units = [unit_of(name, patterns, own) for master, name, pins in instances]
+    units, shared = assign_units(instances, outputs, area, named, units, own)
+
+    if args.instances:
+        with open(args.instances, "w") as table:
+            for (master, name, pins), unit in zip(instances, units):
+                if master in area and master not in blocks:
+                    table.write(f"{name}\t{unit}\n")
 
     # TABLE
     twin = {}
