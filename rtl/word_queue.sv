@@ -45,9 +45,11 @@ module word_queue
 
   // STORAGE
   // Each word has its own clock gate, opened only in the cycle that writes it, so the 2,048 storage
-  // flops hold their value without a multiplexer and take no clock edge while they hold.
+  // flops hold their value without a multiplexer and take no clock edge while they hold. Each word is
+  // a register of its own, because one array written on 16 clocks is taken for a memory.
   for (genvar w = 0; w < QUEUE_WORDS; w++) begin : g_word
-    logic word_clk;
+    logic                 word_clk;
+    logic [WORD_BITS-1:0] word;
 
     clock_gate u_gate (
       .clk         (clk_write),
@@ -57,8 +59,10 @@ module word_queue
     );
 
     always_ff @(posedge word_clk) begin
-      storage[w] <= write_data;
+      word <= write_data;
     end
+
+    assign storage[w] = word;
   end
 
   never_written_full : assert property (@(posedge clk_write) disable iff (!rst_n)
