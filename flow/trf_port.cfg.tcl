@@ -75,7 +75,7 @@ set clock_layers Metal3-Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30             ;# percent below the rule's ratio
 set route_limit_margin 20         ;# percent of the slew and load limits kept for extraction
-set route_least_slack -0.3        ;# functional setup slack at which detailed routing may start
+set route_least_slack -0.5        ;# functional setup slack at which detailed routing may start
 set route_iterations 64           ;# detailed routing stops after these with what is left
 
 # FINISH

@@ -77,6 +77,15 @@ dict for {table registers} [table_read_registers] {
 # gets a buffer of its own, which sign-off asks for.
 estimate_parasitics -placement
 buffer_ports
+
+# A repair may move a load onto a port's net beside the port's buffer, which leaves the port without a
+# buffer of its own, so these nets are kept as buffer_ports left them.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1} {
+    set_dont_touch $net
+  }
+}
 repair_design
 read_sdc $mode_sdc
 repair_timing -setup -setup_margin $setup_margin
