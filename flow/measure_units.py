@@ -35,6 +35,10 @@ SEVERAL = "several"
 CLOCK_PORTS = ("clk_src", "clk_div2")
 CLASSES = ["clock tree", "register clock pins", "other internal", "net switching", "SRAMs", "leakage"]
 PAIR_FLOOR_UM = 1000.0
+MATCH_DRIVER = "u_comparators."
+FREEZE_PORT = "freeze"
+FREEZE_IN = "freeze_in$"
+FREEZE_CONTROL = "u_trace_buffer.freeze_control$"
 TOLERANCE = 0.001
 
 
@@ -318,15 +322,99 @@ def measure(signoff, folder):
             pairs[source, target] += net_length
             pair_nets[source, target] += 1
 
+    freeze = freeze_path(folder, cells, index_of, ports, length)
+
     return {
         "power": power, "counts": counts, "inside": inside, "inside_nets": inside_nets, "pairs": pairs,
         "pair_nets": pair_nets, "clock_length": clock_length, "clock_nets": len(clock_nets),
         "signoff_clock_nets": sum(1 for net_type in kind.values() if net_type == "CLOCK"),
         "tree": len(tree), "ends": ends, "unclassified": unclassified, "total": total, "expected": expected,
         "differing": differing, "left_out": left_out, "left_power": left_power, "shared": shared,
-        "lumped": lumped, "figures": figures,
+        "lumped": lumped, "figures": figures, "freeze": freeze,
         "wire_total": sum(net_length for net, net_length in length.items() if kind[net] not in ("POWER", "GROUND")),
     }
+
+
+# FREEZE PATH
+
+def freeze_path(folder, cells, index_of, ports, length):
+    paths = read_table(os.path.join(folder, "freeze_paths.tsv"),
+                       [("path", str), ("launch", str), ("end", str), ("corner", str), ("launch_ns", number),
+                        ("arrival_ns", number), ("nets", str), ("cells", str)])
+    corners = {row[3] for row in paths}
+    if len(corners) != 1:
+        raise MeasureError(f"freeze_paths.tsv holds {len(corners)} corners instead of one")
+
+    def register(pin):
+        name = pin.rpartition("/")[0]
+        if name not in index_of or not cells[index_of[name]][3]:
+            raise MeasureError(f"freeze_paths.tsv names {pin}, which is not a pin of a register in cells.tsv")
+        return name
+
+    def measured(row):
+        label, launch, end, corner, launch_ns, arrival_ns, net_list, cell_list = row
+        nets = [] if net_list == "-" else net_list.split(" ")
+        between = [] if cell_list == "-" else cell_list.split(" ")
+        for net in nets:
+            if net not in length:
+                raise MeasureError(f"the path from {launch} to {end} runs through {net}, which is not in nets.tsv")
+        for name in between:
+            if name not in index_of:
+                raise MeasureError(f"the path from {launch} to {end} runs through {name}, which is not in cells.tsv")
+        if not nets:
+            raise MeasureError(f"the path from {launch} to {end} has no nets")
+        buffers = sum(1 for name in between if cells[index_of[name]][5] == "buffer")
+        return {"launch": launch, "end": end, "wire": sum(length[net] for net in nets), "nets": set(nets),
+                "buffers": buffers, "others": len(between) - buffers, "delay": arrival_ns - launch_ns}
+
+    by_label = defaultdict(list)
+    for row in paths:
+        if row[0] not in ("match", "port", "reader"):
+            raise MeasureError(f"freeze_paths.tsv has a path of kind {row[0]}")
+        by_label[row[0]].append(row)
+
+    # MATCH OUTPUTS
+    match_ports = sorted((port for port, direction, net in ports
+                          if direction == "output" and re.fullmatch(r"match\[\d+\]", port)),
+                         key=lambda port: int(port[6:-1]))
+    if not match_ports:
+        raise MeasureError("ports.tsv has no match outputs")
+    traced = defaultdict(list)
+    for row in by_label["match"]:
+        traced[row[2]].append(row)
+    matches = []
+    for port in match_ports:
+        if len(traced[port]) != 1:
+            raise MeasureError(f"freeze_paths.tsv traces {port} {len(traced[port])} times instead of once")
+        path = measured(traced[port][0])
+        path["register"] = register(path["launch"])
+        if not path["register"].startswith(MATCH_DRIVER):
+            raise MeasureError(f"{port} is driven by {path['register']}, which is not a comparator register")
+        matches.append(path)
+    unknown = set(traced) - set(match_ports)
+    if unknown:
+        raise MeasureError(f"freeze_paths.tsv traces {sorted(unknown)[0]}, which is not a match output")
+
+    # FREEZE INPUT
+    if len(by_label["port"]) != 1:
+        raise MeasureError(f"freeze_paths.tsv traces the freeze port {len(by_label['port'])} times instead of once")
+    entry = measured(by_label["port"][0])
+    if entry["launch"] != FREEZE_PORT or not register(entry["end"]).startswith(FREEZE_IN):
+        raise MeasureError(f"the freeze port path runs from {entry['launch']} to {entry['end']}")
+    readers = []
+    for row in by_label["reader"]:
+        path = measured(row)
+        if not register(path["launch"]).startswith(FREEZE_IN):
+            raise MeasureError(f"a reader's path starts at {path['launch']}, not at the freeze_in register")
+        path["register"] = register(path["end"])
+        readers.append(path)
+    controls = [path for path in readers if path["register"].startswith(FREEZE_CONTROL)]
+    if len(controls) != 1:
+        raise MeasureError(f"freeze_paths.tsv has {len(controls)} paths from freeze_in to freeze_control "
+                           "instead of one")
+    readers.sort(key=lambda path: (-path["delay"], path["end"]))
+    return {"corner": corners.pop(), "matches": matches, "entry": entry, "readers": readers, "control": controls[0],
+            "reader_wire": sum(length[net] for net in set().union(*(path["nets"] for path in readers)))}
 
 
 # REPORT
@@ -406,6 +494,36 @@ def report(result, signoff):
               f"{(unclassified['undriven'] + unclassified['several drivers']) / 1e3:.3f} mm",
               f"All routed wire: {result['wire_total'] / 1e3:.3f} mm, sign-off's report.json as read: "
               + (f"{wire_figure / 1e3:.3f} mm" if isinstance(wire_figure, (int, float)) else "not given")]
+
+    # FREEZE PATH
+    freeze = result["freeze"]
+    lines += ["", f"Freeze path at {freeze['corner']} (OpenSTA with sign-off's Liberty, SPEF and constraints of that "
+              "corner, late derate included)",
+              "The delay runs from the launching register's clock pin, or from the input port, to the end."]
+    rows = [[f"{path['register']} -> {path['end']}", f"{path['wire']:.1f}", path["buffers"], path["others"],
+             f"{path['delay']:.3f}"] for path in freeze["matches"]]
+    lines += ["", "Match outputs"] + layout(["register -> port", "wire um", "buffers", "other", "delay ns"], rows,
+                                            [64, 9, 8, 6, 9])
+    entry = freeze["entry"]
+    rows = [[f"{entry['launch']} -> {entry['end']}", f"{entry['wire']:.1f}", entry["buffers"], entry["others"],
+             f"{entry['delay']:.3f}"]]
+    rows += [[f"freeze_in -> {path['end']}", f"{path['wire']:.1f}", path["buffers"], path["others"],
+              f"{path['delay']:.3f}"] for path in freeze["readers"]]
+    readers = freeze["readers"]
+    rows.append([f"worst of {len(readers)} readers", f"{max(path['wire'] for path in readers):.1f}", "", "",
+                 f"{max(path['delay'] for path in readers):.3f}"])
+    rows.append([f"sum of {len(readers)} readers, each net once", f"{freeze['reader_wire']:.1f}", "", "", ""])
+    lines += ["", "Freeze input"] + layout(["from -> to", "wire um", "buffers", "other", "delay ns"], rows,
+                                           [64, 9, 8, 6, 9])
+
+    longest = max(freeze["matches"], key=lambda path: path["wire"])
+    slowest = max(freeze["matches"], key=lambda path: path["delay"])
+    control = freeze["control"]
+    rows = [[f"longest match wire ({longest['end']})", f"{longest['wire']:.1f}", f"{longest['delay']:.3f}"],
+            [f"slowest match ({slowest['end']})", f"{slowest['wire']:.1f}", f"{slowest['delay']:.3f}"],
+            ["freeze port -> freeze_in", f"{entry['wire']:.1f}", f"{entry['delay']:.3f}"],
+            ["freeze_in -> freeze_control", f"{control['wire']:.1f}", f"{control['delay']:.3f}"]]
+    lines += ["", "Freeze path summary"] + layout(["path", "wire um", "delay ns"], rows, [40, 9, 9])
     return lines
 
 
@@ -430,14 +548,23 @@ def write_tables(result, folder):
         for source, target in listed:
             table.write(f"{source}\t{target}\t{result['pair_nets'][source, target]}\t{pairs[source, target]:.2f}\n")
         table.write(f"# END {len(listed)}\n")
+    freeze = result["freeze"]
+    paths = [("match", path) for path in freeze["matches"]] + [("port", freeze["entry"])]
+    paths += [("reader", path) for path in freeze["readers"]]
+    with open(os.path.join(folder, "freeze.tsv"), "w") as table:
+        table.write("path\tlaunch\tend\tcorner\twire_um\tbuffers\tother_cells\tdelay_ns\n")
+        for label, path in paths:
+            table.write(f"{label}\t{path['launch']}\t{path['end']}\t{freeze['corner']}\t{path['wire']:.2f}\t"
+                        f"{path['buffers']}\t{path['others']}\t{path['delay']:.4f}\n")
+        table.write(f"# END {len(paths)}\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power by unit and class and routed wire by unit of a partition.")
+    parser = argparse.ArgumentParser(description="Power by unit and class, routed wire by unit and the freeze path of a partition.")
     parser.add_argument("signoff", help="sign-off output folder of the partition")
     parser.add_argument("folder", help="folder with the tables of flow/measure_units.tcl, and for the results")
     args = parser.parse_args()
-    for name in ("units.txt", "units.tsv", "pairs.tsv"):
+    for name in ("units.txt", "units.tsv", "pairs.tsv", "freeze.tsv"):
         if os.path.exists(os.path.join(args.folder, name)):
             os.remove(os.path.join(args.folder, name))
     try:

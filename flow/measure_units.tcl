@@ -3,7 +3,7 @@ set signoff $::env(SIGNOFF_DIR)
 set out $::env(OUT_DIR)
 set started [clock seconds]
 file mkdir $out
-foreach table {cells pins registers ports nets} {
+foreach table {cells pins registers ports nets freeze_paths} {
   file delete $out/$table.tsv
 }
 
@@ -25,20 +25,23 @@ read_db $signoff/layout/final.odb
 set block [ord::get_db_block]
 
 # PARASITICS
-# The extractor may write another hierarchy divider than STA's, so the SPEF is read with its own.
-set spef $signoff/parasitics/typ_1p20V_25C.spef
-set channel [open $spef]
-set divider ""
-while {$divider eq "" && [gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
-  regexp {^\*DIVIDER\s+(\S+)} $line -> divider
+# The extractor may write another hierarchy divider than STA's, so a SPEF is read with its own.
+proc read_parasitics {spef args} {
+  set channel [open $spef]
+  set divider ""
+  while {$divider eq "" && [gets $channel line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    regexp {^\*DIVIDER\s+(\S+)} $line -> divider
+  }
+  close $channel
+  if {$divider eq ""} {
+    error "$spef has no *DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  read_spef {*}$args $spef
+  sta::set_path_divider /
 }
-close $channel
-if {$divider eq ""} {
-  error "$spef has no *DIVIDER line"
-}
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+
+read_parasitics $signoff/parasitics/typ_1p20V_25C.spef
 
 # ACTIVITY
 set_cmd_units -time ns -capacitance pF -resistance kOhm
@@ -168,3 +171,118 @@ foreach net [$block getNets] {
 puts $nets "# END $net_count"
 close $nets
 elapsed nets
+
+# SLOW CORNER
+# The freeze path is timed as sign-off's slow session times it, with that corner's Liberty, SPEF and
+# constraints. The new scene replaces the typical one, so it is made only after every power figure.
+set corner slow_1p08V_125C
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+read_parasitics $signoff/parasitics/$corner.spef -name $corner
+set_cmd_units -time ns -capacitance fF -resistance kOhm
+source $signoff/timing/func/$corner/effective.sdc
+define_scene $corner -mode [sta::cmd_mode_name] -liberty sg13g2_stdcell_$corner -spef $corner
+elapsed "slow corner"
+
+# FREEZE PATH
+# The arrivals are taken from the path, not from the path end. These count from the launching edge
+# as a pin's arrival does, while the end adds the edge's offset on a path into clk_div2.
+proc steps {label end} {
+  set path [$end path]
+  list $label [lreverse [$path pins]] [expr {[[$path start_path] arrival] * 1e9}] [expr {[$path arrival] * 1e9}]
+}
+
+# Each row holds the launch (a register's clock pin or an input port) and the end of a path, their
+# arrivals in ns, and the nets and cells in between.
+proc trace {table label pins start_ns arrival_ns} {
+  set last [expr {[llength $pins] - 1}]
+  set launch -1
+  for {set index 0} {$index < $last} {incr index} {
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
+      set launch $index
+    }
+  }
+  set end_pin [lindex $pins $last]
+  if {$launch < 0} {
+    error "the path to [get_full_name $end_pin] starts neither at a register nor at a port"
+  }
+
+  # Every register of the partition launches on the rising edge.
+  set launch_pin [lindex $pins $launch]
+  if {[$launch_pin is_top_level_port]} {
+    set launch_ns $start_ns
+  } else {
+    set launch_ns [get_property $launch_pin arrival_max_rise]
+  }
+
+  set nets {}
+  set cells {}
+  foreach pin [lrange $pins [expr {$launch + 1}] $last] {
+    if {[$pin is_top_level_port]} continue
+    set net [plain [get_full_name [$pin net]]]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+    set inst [$pin instance]
+    if {$inst ne [$launch_pin instance] && $inst ne [$end_pin instance]} {
+      set cell [plain [get_full_name $inst]]
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+  }
+  puts $table [join [list $label [plain [get_full_name $launch_pin]] [plain [get_full_name $end_pin]] $::corner \
+                      $launch_ns $arrival_ns [expr {[llength $nets] ? [join $nets " "] : "-"}] \
+                      [expr {[llength $cells] ? [join $cells " "] : "-"}]] \t]
+}
+
+proc only {kind objects name} {
+  if {[llength $objects] != 1} {
+    error "found [llength $objects] ${kind}s named $name instead of one"
+  }
+  return $objects
+}
+
+# A path end is read out in full before any pin is asked for its arrival, because that query can
+# search again and free the path ends that are still held.
+set traced {}
+set match_ports [get_ports -quiet {match[*]}]
+if {![llength $match_ports]} {
+  error "the design has no match ports"
+}
+foreach port $match_ports {
+  set ends [find_timing_paths -to $port -path_delay max -scenes $corner]
+  if {![llength $ends]} {
+    error "no timed path ends at [get_full_name $port]"
+  }
+  lappend traced [steps match [lindex $ends 0]]
+}
+
+set freeze_port [only port [get_ports -quiet freeze] freeze]
+set freeze_in [only register [get_cells -quiet {freeze_in$_DFF*}] freeze_in]
+set ends [find_timing_paths -from $freeze_port -to $freeze_in -path_delay max -scenes $corner]
+if {![llength $ends]} {
+  error "no timed path from the freeze port to [get_full_name $freeze_in]"
+}
+lappend traced [steps port [lindex $ends 0]]
+
+# One path to every endpoint, its worst. The next register of the scan chain is left out, as it reads
+# freeze_in only while shifting.
+set ends [find_timing_paths -from $freeze_in -path_delay max -scenes $corner -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+if {![llength $ends]} {
+  error "no timed path starts at [get_full_name $freeze_in]"
+}
+foreach end $ends {
+  if {[get_property [lindex [[$end path] pins] 0] lib_pin_name] eq $scan_data_pin} continue
+  lappend traced [steps reader $end]
+}
+
+set freeze_paths [open $out/freeze_paths.tsv w]
+puts $freeze_paths "path\tlaunch\tend\tcorner\tlaunch_ns\tarrival_ns\tnets\tcells"
+foreach path $traced {
+  trace $freeze_paths {*}$path
+}
+puts $freeze_paths "# END [llength $traced]"
+close $freeze_paths
+elapsed "freeze path"

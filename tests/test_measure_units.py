@@ -12,6 +12,7 @@ CASE = os.path.join(REPO, "tests", "cases", "measure_units")
 
 # CASE
 # Ingress, word queue, one trace-buffer SRAM and the drain in a row, with a clock buffer on each clock.
+# The freeze path has one match output with its buffer, the freeze port, freeze_in and two readers.
 
 @pytest.fixture
 def case(tmp_path):
@@ -58,6 +59,19 @@ def test_case_measures(case):
     assert pairs[("word queue", "trace-buffer SRAMs")] == pytest.approx(25.0)
     assert pairs[("packer", "word queue")] == 0.0
     assert "Clock wire: 4 nets, 0.150 mm" in result.stdout
+    freeze = {(row["launch"], row["end"]): row for row in rows(case / "tables" / "freeze.tsv")}
+    match = freeze[("u_comparators.match[0]$_DFF_PP0_/CLK", "match[0]")]
+    assert float(match["wire_um"]) == pytest.approx(100.0)
+    assert match["buffers"] == "1"
+    assert float(match["delay_ns"]) == pytest.approx(0.45)
+    entry = freeze[("freeze", "freeze_in$_DFF_PP0_/D")]
+    assert float(entry["wire_um"]) == pytest.approx(30.0)
+    assert float(entry["delay_ns"]) == pytest.approx(0.12)
+    control = freeze[("freeze_in$_DFF_PP0_/CLK", "u_trace_buffer.freeze_control$_DFF_PP0_/D")]
+    assert float(control["wire_um"]) == pytest.approx(215.0)
+    assert control["other_cells"] == "1"
+    assert float(control["delay_ns"]) == pytest.approx(0.6)
+    assert "sum of 2 readers, each net once" in result.stdout
 
 
 # FAILING CASES
@@ -83,6 +97,17 @@ def unknown_master(case):
     edit(case / "tables" / "cells.tsv", "_100_\tsg13g2_inv_1\t1", "_100_\tsg13g2_inv_1\t0")
 
 
+def freeze_cut_short(case):
+    path = case / "tables" / "freeze_paths.tsv"
+    path.write_text("\n".join(path.read_text().splitlines()[:-2]) + "\n")
+
+
+def freeze_control_lost(case):
+    path = case / "tables" / "freeze_paths.tsv"
+    lines = [line for line in path.read_text().splitlines() if "freeze_control" not in line]
+    path.write_text("\n".join(lines[:-1] + ["# END 3"]) + "\n")
+
+
 def total_differs(case):
     edit(case / "signoff" / "power" / "instances.tsv", "5.1159e-05", "5.2159e-05")
 
@@ -91,9 +116,11 @@ def total_differs(case):
     (cut_short, "no END line"),
     (unparsed_line, "cannot parse"),
     (missing_file, "pins.tsv is missing"),
-    (row_lost, "END line says 3"),
+    (row_lost, "END line says 7"),
     (unknown_master, "no Liberty file holds"),
     (total_differs, "add up to"),
+    (freeze_cut_short, "freeze_paths.tsv has no END line"),
+    (freeze_control_lost, "0 paths from freeze_in to freeze_control"),
 ])
 def test_case_fails(case, damage, message):
     damage(case)
