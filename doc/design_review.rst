@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
 plan. Each row is a case that they worked through and that broke the plan as it stood, with the fix that went into
 the plan and the test or run that shows it. Rows R1 to R14 come from the first round. Rows S1 to S6 come from a second
 reading of the plan, in which nothing was run; each of them held against the plan, and the fix is now part of the
-specification.
+specification. Rows R15 to R19 come from the review of release 1.2, which gates the word queue's clock and places the
+partition's units by the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,41 @@ specification.
      - Address and data are held in registers that ``presetn`` does not reset and that load only while the handshake
        is idle, with a four-phase request.
      - bench run ``resets`` (``presetn`` during a write)
+   * - R15
+     - A wire stage on the path from a match to the freeze. The bench holds a match's freeze to the pipeline's 10 core
+       cycles, not only to the 12-cycle limit, so two stages give 11 and fail it. Moving the comparators west would
+       put the match registers about 3.2 mm from the east pins.
+     - serious
+     - No stage is added. The comparators stay in the east zone beside the east pins, and the match and freeze wires
+       are measured and close in one cycle.
+     - bench runs (freeze latency 9 core cycles); freeze path table in the release 1.2 run record
+   * - R16
+     - Gating the word queue removes about 2,048 hold multiplexers, about 37,000 of the scan netlist's 712,907 um2.
+       The floorplan solves the band from the cell area, so the die loses about two rows; pinning the rows instead
+       would leave the partition near 60% utilization.
+     - serious
+     - Gating comes before placement. Utilization stays at 62% and the outline follows, and the integration notes
+       give the new outline and pins as a change.
+     - floorplan and utilization checks, die-area goals, integration notes (Changes since release 1.1)
+   * - R17
+     - Unit regions sized at 62% of the plan's Size table, which counts the scan netlist before the tree and repair
+       growth, add up to 1.15 mm2, so each unit would fill its region at about 70%.
+     - serious
+     - Guides are sized as the band is: the unit's area in the current scan netlist times the growth, over 62%.
+     - the guide table of global placement; placed picture by unit
+   * - R18
+     - The chain order cannot be followed as written. Ingress, comparators and configuration need about 0.63 mm2,
+       the channel-table row is about 1,470 um long and a trace buffer with its halos about 820 um, the trace-buffer
+       row cannot pass over the blockage, and rows within 200 um of the blockage crowded its corners. The 3,240
+       configuration bits cannot become long wires.
+     - serious
+     - The SRAM rows are placed first. The configuration shares one guide with the comparators. Three arrangements
+       were compared at global route, and each unit that is out of the chain's order is named in the plan with its
+       reason.
+     - arrangement runs in the release 1.2 run record (wire length, overflow, worst setup)
+   * - R19
+     - The front end of the main DRC rules was killed for memory on the whole die while the same run's other decks
+       held the machine, so a run with the machine otherwise idle would not change that.
+     - minor
+     - The main rules and the extra rules run as separate runs, with each deck's time and peak memory recorded.
+     - DRC runs in the release 1.2 run record

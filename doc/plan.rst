@@ -247,20 +247,21 @@ With the netlists and layouts of the run in the README, this gives:
    * - item
      - size (um)
    * - die
-     - 3741.48 x 2494.32 (9.33 mm2)
+     - 3673.44 x 2448.96 (9.00 mm2)
    * - band (each partition)
-     - 3274.08 x 608.58 (161 rows, 1.99 mm2), at x = 45.6
+     - 3204.96 x 597.24 (158 rows, 1.91 mm2), at x = 45.6
    * - band origins (y)
-     - ``u_port0`` 1885.74, ``u_port1`` 1257.16, ``u_port2`` 628.58, ``u_port3`` 0
+     - ``u_port0`` 1851.72, ``u_port1`` 1234.48, ``u_port2`` 617.24, ``u_port3`` 0
    * - east strip
-     - 401.80 wide
+     - 402.88 wide
    * - keep-out
-     - 2270.74 to 2470.74 (x), 1447.16 to 1647.16 (y), inside ``u_port1``
+     - 2236.72 to 2436.72 (x), 1424.48 to 1624.48 (y), inside ``u_port1``
    * - blockage in every partition
-     - 2220.14 to 2430.14 (x), 185.0 to 395.0 (y) in band coordinates, 844 um from the band's east edge
+     - 2186.12 to 2396.12 (x), 185.0 to 395.0 (y) in band coordinates, 809 um from the band's east edge
 
-One row less would leave the strip 358 um wide. The locked die-area goals (9,450,000 um2 for the top and 2,030,000
-um2 for the partition) allow about one row more than the solution.
+One row less would leave the strip 359 um wide. The locked die-area goals (9,450,000 um2 for the top and 2,030,000
+um2 for the partition) allow about three rows more than the solution. Release 1.1 had 161 rows and a die of 3741.48
+x 2494.32 um; gating the word queue took 42,384 um2 from the scan netlist, and the die followed.
 
 The plan's first estimate of 3.3 x 2.2 mm left no room for the strip, so the die is taller. The process monitor
 keep-out falls inside ``u_port1``. A top strip wide enough to hold it would add about 2.5 mm2 of empty die, so every
@@ -268,10 +269,66 @@ partition instead carries a full blockage (no cells and no metal on any layer, g
 the keep-out has in ``u_port1``. The other three copies carry the same unused blockage.
 
 Inside a partition the channel-table SRAMs form a row along the south edge and the trace-buffer SRAMs a row along the
-north edge, both facing the compressor and packer logic between them, and both end 200 um short of the blockage,
+north edge, both with their pins facing the corridor between them, and both end 200 um short of the blockage,
 because a closer row crowded the wires round its corners. The register on each SRAM output is placed at its pin.
-The comparator bank and the ingress take the west part of the band, and the drain, trigger and configuration logic
-sits near the east edge.
+The rows are placed first, and they split the core into three zones: the west zone, full height, west of the
+trace-buffer row; the corridor between the rows, 206 um high; and the east zone from the rows' east end to the core's
+east edge, with the blockage in it.
+
+Global placement holds each unit to a guide. A guide is sized as the band is, from the unit's cells in the scan
+netlist, grown by 12% and at 62% utilization. ``flow/unit_cells.py`` gives each cell of the synthesized netlist its
+unit, and ``flow/unit_guides.tcl`` cuts the guides from the zones, so that both follow a new netlist. The guides hold
+the first placement only. The timed placement goes on from those places without them, since the buffers that it adds
+join no guide. In data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - guide
+     - need (um2)
+     - guide (um2)
+   * - ``port_ingress``
+     - east zone, a column beside the ranker
+     - 41,688
+     - 44,789
+   * - ``comparator_bank`` with ``port_config``
+     - the rest of the east zone, round the blockage
+     - 586,475
+     - 548,028
+   * - ``ranker``
+     - east zone, a column at the corridor's mouth
+     - 42,953
+     - 45,919
+   * - ``compressor``
+     - corridor, west of the drain
+     - 119,365
+     - 119,365
+   * - ``packer``
+     - corridor, west of the compressor
+     - 65,294
+     - 65,294
+   * - ``word_queue``
+     - corridor's west end and the west zone
+     - 287,625
+     - 300,694
+   * - drain (the rest of ``trace_buffer``)
+     - corridor's east end
+     - 61,675
+     - 61,675
+
+Three units are out of the chain's order, because the rows cannot move:
+
+- The comparators and their configuration need 0.59 mm2, more than the west zone and the corridor hold together
+  (0.51 mm2), and the rows can neither move east past the blockage nor pass over it. They take the east zone, which
+  keeps the match registers beside the east pins, so the freeze path needs no wire stage. The 3,240 configuration
+  bits share the guide with the comparators that read them.
+- ``port_ingress`` stands beside the comparators and not at the probe pins, 2.1 mm away. The probe nets come from
+  the top's probe buffers and are kept from repair, while the transaction bus from the ingress fans out to 18
+  comparators and had to be buffered over the whole band when the ingress stood at the west edge (the chain
+  arrangement in the release 1.2 run record: 2,400 more buffers, 65.5% utilization and -0.41 ns at global route).
+- The word queue takes the west zone, the only room left for its 0.29 mm2, so the trace-buffer SRAMs are written from
+  their west end and read by the drain at their east end.
 
 Size
 ----
