@@ -50,6 +50,28 @@ pin of the top's register whose clock arrival is nearest the mean arrival at eve
 the mean arrival, as sign-off counts it. Sign-off picks that register for each corner on its own, which moves a
 port's slack by a few picoseconds at most.
 
+Changes since release 1.1
+-------------------------
+
+Release 1.2 is commit 25b646f. It gates the clock of the partition's word queue and places the partition's units by
+the data flow. The outline is smaller, and the pins moved with it:
+
+- The outline is 3673.44 x 2448.96 um (8.996 mm2), where release 1.1 had 3741.48 x 2494.32 um (9.332 mm2). Each
+  partition band is 3204.96 x 597.24 um (158 rows, 161 before), and the strip east of the bands is 402.88 um wide.
+- Every pin keeps its edge, layer and shape. Their positions follow the new outline, and the order of the probe pins
+  along the west edge and of the APB, readout and trigger pins along the east edge changed with the partition's pin
+  placement. The chip connects the new abstract's pins by name (Pins, below).
+- The keep-out keeps its place relative to the outline, 500 um east and 300 um north of its centre, and is now at
+  2236.72, 1424.48 to 2436.72, 1624.48 um (Keep-out, below).
+- The TopMetal1 straps keep their width, pitch and phase from the west edge, and end at the new outline.
+- Port budgets, modes, clocks, resets and the register map are unchanged. The RTL changed only inside the partition
+  (the word queue's storage), and both levels are proved equal to it.
+- Power falls from 207 to 147.5 mW for the block over the workload run, and from 48.0 to 33.0 mW for each partition,
+  by sign-off's estimate.
+
+Every file of the hand-off is replaced (Views, below). The insertion delay that the chip balances ``clk_src`` to is
+given under Clock insertion.
+
 Changes since release 1.0
 -------------------------
 
@@ -323,10 +345,10 @@ run through the partitions, 16 and 17 hold the top's registers on the related cl
 Figures of the current layout
 -----------------------------
 
-These figures come from the layouts and hand-off of commit b346add. ``make handoff-figures`` prints
+These figures come from the layouts and hand-off of commit 25b646f. ``make handoff-figures`` prints
 them, and they are printed again after every layout run.
 
-The outline is 3741.48 x 2494.32 um, and every coordinate below counts from its south-west corner.
+The outline is 3673.44 x 2448.96 um, and every coordinate below counts from its south-west corner.
 
 Pins
 ~~~~
@@ -345,70 +367,70 @@ Pins
      - Metal3
      - probe 0
      - 131
-     - y 2073.54 to 2265.06
+     - y 2036.16 to 2220.12
      - 0.72 x 0.20
      - ``probe0_data[127:0]``, ``probe0_phase``, ``probe0_ready``, ``probe0_valid``
    * - west
      - Metal3
      - probe 1
      - 131
-     - y 1444.80 to 1636.32
+     - y 1418.76 to 1602.72
      - 0.72 x 0.20
      - ``probe1_data[127:0]``, ``probe1_phase``, ``probe1_ready``, ``probe1_valid``
    * - west
      - Metal3
      - probe 2
      - 131
-     - y 816.48 to 1008.00
+     - y 801.78 to 985.74
      - 0.72 x 0.20
      - ``probe2_data[127:0]``, ``probe2_phase``, ``probe2_ready``, ``probe2_valid``
    * - west
      - Metal3
      - probe 3
      - 131
-     - y 187.74 to 379.26
+     - y 184.38 to 368.34
      - 0.72 x 0.20
      - ``probe3_data[127:0]``, ``probe3_phase``, ``probe3_ready``, ``probe3_valid``
    * - north
      - Metal4
      - cross-trigger
      - 2
-     - x 3410.40 to 3476.64
+     - x 3336.48 to 3410.40
      - 0.20 x 0.72
      - ``cross_trigger_in``, ``cross_trigger_out``
    * - east
      - Metal3
      - readout
      - 67
-     - y 1134.42 to 2109.66
+     - y 1115.10 to 2086.98
      - 0.72 x 0.20
      - ``readout_data[63:0]``, ``readout_phase``, ``readout_ready``, ``readout_valid``
    * - east
      - Metal3
      - APB
      - 85
-     - y 15.54 to 1320.90
+     - y 15.54 to 2432.22
      - 0.72 x 0.20
      - ``apb_addr[15:0]``, ``apb_enable``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_sel``, ``apb_slverr``, ``apb_wdata[31:0]``, ``apb_write``
    * - east
      - Metal3
      - clocks
      - 2
-     - y 1197.42 to 1237.74
+     - y 1175.58 to 1273.86
      - 0.72 x 0.20
      - ``clk_src``, ``pclk``
    * - east
      - Metal3
      - resets
      - 2
-     - y 1217.58 to 1263.78
+     - y 1174.74 to 1237.74
      - 0.72 x 0.20
      - ``presetn``, ``rst_n``
    * - south
      - Metal4
      - test
      - 40
-     - x 3340.32 to 3724.32
+     - x 3271.20 to 3657.12
      - 0.20 x 0.72
      - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``, ``test_mode``
 
@@ -430,15 +452,15 @@ Supply straps
      - 2.20
      - 75.60
      - x 51.40 + n x 75.60; also at x 21.98
-     - 48
-     - y 0.00 to 2494.32
+     - 47
+     - y 0.00 to 2448.96
    * - ``VSS``
      - TopMetal1
      - 2.20
      - 75.60
      - x 13.60 + n x 75.60
-     - 50
-     - y 0.00 to 2494.32
+     - 48
+     - y 0.00 to 2448.96
 
 Keep-out
 ~~~~~~~~
@@ -450,12 +472,12 @@ Keep-out
      - north-east (um)
      - size (um)
      - blocked
-   * - 2270.74, 1447.16
-     - 2470.74, 1647.16
+   * - 2236.72, 1424.48
+     - 2436.72, 1624.48
      - 200.00 x 200.00
      - cells, Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
 
-The keep-out lies in ``u_port1``, which blocks cells and Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 from 2265.74, 1442.16 to 2475.74, 1652.16 um, 5.00 um round it. The other partitions carry the same blockage at the same place in their bands.
+The keep-out lies in ``u_port1``, which blocks cells and Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 from 2231.72, 1419.48 to 2441.72, 1629.48 um, 5.00 um round it. The other partitions carry the same blockage at the same place in their bands.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -470,16 +492,16 @@ From the ``clk_src`` pin to the latest register, as the project's checks measure
      - fast
      - limit
    * - ``clk_src``
-     - 3.123 ns
-     - 1.341 ns
+     - 3.734 ns
+     - 1.625 ns
      - <= 5.1 ns
    * - ``clk_div2``
-     - 3.240 ns
-     - 1.366 ns
+     - 3.640 ns
+     - 1.559 ns
      - <= 5.1 ns
    * - ``clk_div4``
-     - 3.098 ns
-     - 1.313 ns
+     - 3.563 ns
+     - 1.531 ns
      - <= 5.1 ns
 
 Views
@@ -494,75 +516,75 @@ Views
      - sha256
    * - ``tolosar_trf.gds``
      - layout, partitions, SRAMs and cells merged
-     - 69.2
-     - 2eab298c60fe
+     - 66.4
+     - 8caac37ab6d5
    * - ``tolosar_trf.lef``
      - abstract
      - 0.3
-     - bb6064b4ad08
+     - 6fb7da3e76e1
    * - ``tolosar_trf_slow.lib``
      - timing view of the block
-     - 2.6
-     - f6bd6a1923fd
+     - 2.5
+     - db8818f5066b
    * - ``trf_port_slow.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
-     - b2228be1bf18
+     - f4f8bcfe4530
    * - ``tolosar_trf_typical.lib``
      - timing view of the block
      - 2.6
-     - aa2177211ec1
+     - e624b7fc286d
    * - ``trf_port_typical.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
-     - 126715966224
+     - 6f680288ab6c
    * - ``tolosar_trf_fast.lib``
      - timing view of the block
-     - 2.5
-     - a418ff42cbb9
+     - 2.6
+     - 6b94a1ba3867
    * - ``trf_port_fast.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
-     - e3fd7f904a5c
+     - eb5d8dafc3c8
    * - ``trf_port.v``
      - netlist of the partition
-     - 5.9
-     - 0531b25ac671
+     - 5.5
+     - 54b91f077a09
    * - ``trf_port_slow.spef``
      - parasitics of each partition
-     - 48.5
-     - ab54daa666e6
+     - 44.8
+     - 798046d685bc
    * - ``trf_port_typical.spef``
      - parasitics of each partition
-     - 48.5
-     - db3d01ae4e48
+     - 44.8
+     - e45db23d777a
    * - ``trf_port_fast.spef``
      - parasitics of each partition
-     - 48.5
-     - c222ee4d70ee
+     - 44.8
+     - 7141ad60fa3c
    * - ``tolosar_trf.v``
      - netlist of the top
-     - 1.1
-     - 21518c15defe
+     - 1.2
+     - ab8e4fe3a3b9
    * - ``tolosar_trf_slow.spef``
      - parasitics of the top
-     - 11.2
-     - 74a46eac0463
+     - 11.3
+     - 4da3c22824dc
    * - ``tolosar_trf_typical.spef``
      - parasitics of the top
-     - 11.2
-     - e9fece5c1fce
+     - 11.3
+     - 8058f48bfb63
    * - ``tolosar_trf_fast.spef``
      - parasitics of the top
-     - 11.2
-     - 08bc8e3e25ac
+     - 11.3
+     - 5fb87fab9f8a
    * - ``tolosar_trf.func.sdc``
      - constraints
-     - 0.3
-     - 5853e1662bca
+     - 0.4
+     - 780eb0cbbdbe
    * - ``tolosar_trf.shift.sdc``
      - constraints
-     - 0.3
-     - 321bb8e6b5b8
+     - 0.4
+     - 72a46f0e22ba
 
 .. figures: end

@@ -334,8 +334,8 @@ Size
 ----
 
 The requirements estimated about 27,000 cells and 1.3 mm2 for each partition and about 25,000 cells for the top's
-own logic, or about 6.3 mm2 in all. We measured both levels on the synthesized netlists of commit 9559014, the inputs
-that signoff-2 signed off. ``flow/unit_cells.py`` divides a flat netlist by unit, with cell sizes from the cell LEF.
+own logic, or about 6.3 mm2 in all. We measured the partition on the synthesized netlist of release 1.2, and the top
+on that of commit 9559014, whose RTL is unchanged since. ``flow/unit_cells.py`` divides a flat netlist by unit, with cell sizes from the cell LEF.
 A register, clock gate or SRAM belongs to the unit in its instance name. Logic goes with the unit whose registers it
 feeds, and logic that feeds several units (resets, enables and buses, 232 cells in the partition and 27 in the top)
 goes with the unit whose registers drive most of it. Areas are those of the scan netlist, in which every flop is
@@ -349,49 +349,45 @@ its scan twin, and the SRAMs are counted apart.
      - flops
      - area (um2)
    * - ``port_ingress``
-     - 527
+     - 518
      - 331
-     - 23,141
+     - 23,077
    * - ``comparator_bank``
-     - 5,013
+     - 5,006
      - 283
-     - 67,735
+     - 67,955
    * - ``port_config``
-     - 7,047
+     - 7,050
      - 3,429
-     - 256,689
-   * - ``ranker``
-     - 93
-     - 70
-     - 4,656
-   * - ``event_counter`` (six, in the ranker)
-     - 881
-     - 204
-     - 19,209
+     - 256,701
+   * - ``ranker`` with its event counters
+     - 966
+     - 274
+     - 23,778
    * - ``compressor``
-     - 2,899
+     - 2,875
      - 736
-     - 66,354
+     - 66,077
    * - ``packer``
-     - 2,391
+     - 2,402
      - 265
-     - 35,905
+     - 36,145
    * - ``trace_buffer``
-     - 1,675
+     - 1,663
      - 349
-     - 34,221
+     - 34,142
    * - ``word_queue`` (in the trace buffer)
-     - 9,161
+     - 4,109
      - 2,192
-     - 201,569
+     - 159,221
    * - ``reset_sync`` and the partition's input registers
      - 60
      - 53
      - 3,427
    * - ``trf_port`` in all
-     - 29,747
+     - 24,649
      - 7,912
-     - 712,907
+     - 670,522
    * - ``clock_unit`` (root, phase counter, reset synchronizers)
      - 22
      - 13
@@ -433,10 +429,12 @@ its scan twin, and the SRAMs are counted apart.
      - 0
      - 4,754
 
-The partition has 29,747 cells, 10% over the estimate. The first synthesis (synth-1) gave 27,631 at 16 comparators.
-Since then synth-2 set 18 comparators and split the counters, and the configuration read was pipelined. Two units
-take 64% of the area, because both keep their state in flops: ``port_config`` holds 180 configuration bits for each
-of the 18 comparators, and the word queue holds 16 words of 128 bits.
+The partition has 24,649 cells, 9% under the estimate. The first synthesis (synth-1) gave 27,631 at 16 comparators,
+synth-2 set 18 comparators and split the counters, and release 1.1 had 29,747 cells and 712,907 um2. Release 1.2
+gives each of the word queue's 16 words a clock gate, which removes the multiplexer that held each of its 2,048 flops:
+the word queue fell from 9,161 cells and 201,569 um2 to 4,109 cells and 159,221 um2. Two units still take 62% of the
+area, because both keep their state in flops: ``port_config`` holds 180 configuration bits for each of the 18
+comparators, and the word queue holds 16 words of 128 bits.
 
 The top has 4,926 cells, a fifth of the estimate. The requirements give no breakdown of the 25,000, so we cannot say
 which part of it the top lacks. Every unit of the top is in the netlist, and equivalence with the RTL holds. No
@@ -445,13 +443,13 @@ top sees only their match vectors and drained words. Its only store of data, the
 bits, is the two SRAMs (301,300 um2). The rest is control, registers and the trigger logic, and the APB slave and
 the top registers take half of it. Layout adds the probe buffers, port buffers, clock trees and repair, and the
 routed top holds 8,172 cells (ties included, fill and antenna diodes left out), still a third of the estimate. The
-design comes to 123,914 synthesized cells against about 133,000.
+design comes to 103,522 synthesized cells against about 133,000.
 
-The partition's band follows from its core area, which the floorplan script prints as 1,906,261 um2 for 712,907 um2
+The partition's band follows from its core area, which the floorplan script prints as 1,829,695 um2 for 670,522 um2
 of cells with scan flops. The 3:2 ratio ties the die's width to its height, which is four bands and three channels.
 The width must hold the 45.6 um probe strip, a band, the 20 um channel east of the bands and the top's strip of at
 least 400 um. The band's area changes little with its height, so a lower band is a wider one, and the lowest band
-that leaves the strip 400 um is 161 rows (608.58 um):
+that leaves the strip 400 um is 158 rows (597.24 um):
 
 .. list-table::
    :header-rows: 1
@@ -461,10 +459,10 @@ that leaves the strip 400 um is 161 rows (608.58 um):
      - area (mm2)
    * - standard cells with scan flops
      -
-     - 0.713
+     - 0.671
    * - the same, grown by 12% for tree, hold and repair buffers, at 62% utilization
      -
-     - 1.288
+     - 1.211
    * - channel-table row (two SRAMs, 20 um gap, 20 um halos)
      - 1465.66 x 156.97
      - 0.230
@@ -476,36 +474,37 @@ that leaves the strip 400 um is 161 rows (608.58 um):
      - 0.044
    * - core
      -
-     - 1.906
+     - 1.830
    * - band, with the core margins and rounded to whole sites
-     - 3274.08 x 608.58
-     - 1.993
+     - 3204.96 x 597.24
+     - 1.914
    * - four bands
      -
-     - 7.970
+     - 7.657
    * - three channels between the bands
-     - 3274.08 x 20
-     - 0.196
+     - 3204.96 x 20
+     - 0.192
    * - probe strip
-     - 45.60 x 2494.32
-     - 0.114
+     - 45.60 x 2448.96
+     - 0.112
    * - channel and top's strip east of the bands
-     - 421.80 x 2494.32
-     - 1.052
+     - 422.88 x 2448.96
+     - 1.036
    * - die
-     - 3741.48 x 2494.32
-     - 9.332
+     - 3673.44 x 2448.96
+     - 8.996
 
-The partition's logic alone, grown and at 62%, takes 1.29 mm2, which is the whole of the estimate. The SRAM rows add
+The partition's logic alone, grown and at 62%, takes 1.21 mm2, under the estimate of 1.3 mm2. The SRAM rows add
 0.57 mm2, of which the macros are 0.49 mm2, and the blockage and the core margins another 0.13 mm2. Against the
-requirements' 6.3 mm2, the four bands take 2.77 mm2 more than four times 1.3 mm2, the channels and the probe strip
-add 0.31 mm2, and the column east of the bands takes 1.05 mm2, close to the 1.1 mm2 that the estimate leaves for the
-top. The strip is 1.80 um over its minimum, and one row less per band would leave it 358 um. At 165 rows, the height
-of signoff-2, the same core gives bands of 3192.00 x 623.70 um and a die of 3832.20 x 2554.80 um (9.79 mm2), with a
-strip of 574.60 um.
+requirements' 6.3 mm2, the four bands take 2.46 mm2 more than four times 1.3 mm2, the channels and the probe strip
+add 0.30 mm2, and the column east of the bands takes 1.04 mm2, close to the 1.1 mm2 that the estimate leaves for the
+top. The strip is 2.88 um over its minimum, and one row less per band would leave it 359 um. Release 1.1, with the
+word queue ungated, had 161 rows and a die of 9.33 mm2.
 
-The growth of 12% was measured in route-1. The routed partition of these netlists holds 808,393 um2 of cells (fill and
-antenna diodes left out), 13.4% over the scan netlist, and the checks measure 63.0% utilization.
+The growth of 12% was measured in route-1. The routed partition of release 1.2 holds 767,707 um2 of cells (sign-off's
+cell area), 14.5% over the scan netlist, and the checks measure 63.6% utilization, within the flow's band of 3 points
+round 62%. Release 1.1 grew 12.4% and measured 62.4%. The 1.2 layout has about 1,000 more buffers and inverters
+than the same netlist placed without guides (63.1%), so the guides cost about half a point of utilization.
 
 Clock trees
 -----------

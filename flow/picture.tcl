@@ -50,7 +50,7 @@ if {$view eq "placed"} {
   if {$level eq "trf_port"} {
     set units {
       u_ingress       0  "ingress"                    {}
-      u_comparators   1  "comparators, configuration" {}
+      u_comparators   1  "comparators"                {}
       u_compressor    2  "compressor"                 {}
       u_ranker        3  "ranker"                     {}
       u_trace_buffer  5  "drain"                      {}

@@ -261,3 +261,25 @@ figure. Commits are those of the inputs.
      - 0
      - 62.4%
      - `release-1.1 <release-1.1.rst>`_
+   * - record-1.2
+     - b25f40f
+     - both
+     - SIGNOFF PASS, figures recorded
+     - +0.480 / +0.304
+     - 0
+     - +0.081 / +0.130
+     - 0
+     - 0
+     - 63.6%
+     - `release-1.2 <release-1.2.rst>`_
+   * - release-1.2
+     - 25b646f
+     - both
+     - SIGNOFF PASS, release bars
+     - +0.480 / +0.304
+     - 0
+     - +0.081 / +0.130
+     - 0
+     - 0
+     - 63.6%
+     - `release-1.2 <release-1.2.rst>`_

@@ -4,91 +4,97 @@ Tolosar-TRF is the trace trigger and compression filter of the emulator's trace-
 of 64-bit bus transactions from the probe receiver, keeps those that match programmed comparators as compressed
 records in one circular buffer per port, freezes every buffer a programmed time after a trigger, and drains the
 buffers to the host bridge. It is built in IHP SG13G2 at 155 MHz (slow corner, 1.08 V, 125 C) as one hardened port
-partition (`trf_port`, placed four times) under a top level (`tolosar_trf`), on a die of 3741.48 x 2494.32 um.
+partition (`trf_port`, placed four times) under a top level (`tolosar_trf`), on a die of 3673.44 x 2448.96 um.
 
-<img src="doc/images/tolosar_trf_routed.png" alt="Routed top level of release 1.1" width="480">
+<img src="doc/images/tolosar_trf_routed.png" alt="Routed top level of release 1.2" width="480">
 
-**Release 1.1** is commit b346add. Its release run (`make signoff SIGNOFF_ARGS=--release`, from a clean checkout with
+**Release 1.2** is commit 25b646f. Its release run (`make signoff SIGNOFF_ARGS=--release`, from a clean checkout with
 an empty build folder) gave SIGNOFF PASS under the release bars for `trf_port` and then for `tolosar_trf`, and the
 exception check, the project's 90 checks (the four-state reset check, the scan shift, the clock phase runs and both
 unit benches among them) and the strict antenna deck all passed. `make handoff handoff-compare` in the same checkout
-built the hand-off views, and their stand-alone timing lay within 2% of sign-off's. `signoff/pending` is empty. The
-record is `runs/release-1.1.rst`; the picture above is the routed top of that run.
+built the hand-off views, and their stand-alone timing lay within 1.26% of sign-off's. `signoff/pending` is empty.
+Release 1.2 gates the clock of the partition's word queue, which cut the partition's power from 48.0 to 33.0 mW and
+the die from 9.33 to 9.00 mm2, and places the partition's units in guides cut from the data flow. The record is
+`runs/release-1.2.rst`; the picture above is the routed top of that run.
 
-**Release 1.0** is commit f41ac79 (`runs/release-1.rst`). Erratum: its partition timing views, and with them the top's
-sign-off and the block's timing views, were written with nominal wire capacitance at every corner and a tenth of the
-kit's via resistance. Timed again with each corner's wires, 1.0 still meets every timing target, and a chip that keeps it
-replaces its six timing views (`doc/integration.rst`, Changes since release 1.0; `runs/release-1.1.rst`).
+**Release 1.1** is commit b346add (`runs/release-1.1.rst`) and **release 1.0** commit f41ac79 (`runs/release-1.rst`),
+each buildable from its own commit. Erratum for 1.0: its partition timing views were written with nominal wire
+capacitance at every corner; timed again with each corner's wires it still meets every timing target, and a chip
+that keeps it replaces its six timing views (`doc/integration.rst`, Changes since release 1.0). A chip moving from
+1.1 to 1.2 takes a new outline and new pin positions (Changes since release 1.1).
 
 Sign-off draws its mutants afresh in every run, so the mutant figures move between runs of one commit; those below are
-the release run's own draw. Density was not checked: the block carries no fill, and the kit's density rules judge a
+the release run's own. Density was not checked: the block carries no fill, and the kit's density rules judge a
 layout after fill, which the chip adds over the whole die.
 
 ## Targets and results
 
-All figures are from the release run of commit b346add (`runs/release-1.1.rst`): sign-off figures from its two
+All figures are from the release run of commit 25b646f (`runs/release-1.2.rst`): sign-off figures from its two
 sign-off runs, the others from the project's checks in the same run.
 
-| target | limit | release 1.1, b346add | from |
+| target | limit | release 1.2, 25b646f | from |
 |---|---|---|---|
 | port throughput (`bench_port_rate_permille`) | >= 1000 | 1000 | sign-off bench, workload run |
 | readout rate (`bench_readout_rate_permille`) | >= 1000 | 1000 | sign-off bench, workload run |
 | freeze latency (`bench_freeze_latency_cycles`) | <= 12 cycles | 9 | sign-off bench, workload run |
-| die area, `tolosar_trf` / `trf_port` | <= 9,450,000 / 2,030,000 um2 | 9,332,448 / 1,992,540 um2 | sign-off |
-| setup, slow / hold, fast, `trf_port` | >= 0 | +0.563 / +0.083 ns | sign-off |
-| setup, slow / hold, fast, `tolosar_trf` (partitions by their views) | >= 0 | +0.206 / +0.118 ns | sign-off |
-| setup / hold, top timed flat with its partitions, func, slow | >= 0 | +0.200 / +0.310 ns | checks |
-| setup / hold, flat, func, fast | >= 0 | +2.333 / +0.068 ns | checks |
-| setup / hold, flat, shift, worst of both corners | >= 0 | +2.172 / +0.068 ns | checks |
-| clock-path transition at every tree pin, slow, partition / top | <= 0.25 ns | 0.201 / 0.164 ns | checks |
-| insertion delay clk_src / clk_div2 / clk_div4, slow | <= 5.1 ns | 3.12 / 3.24 / 3.10 ns | checks |
-| insertion split, top / partition, slow | 2.0 / 2.8 ns | 1.09 / 1.95 ns | checks |
-| skew per domain in each partition, slow | <= 0.6 ns | 0.14 ns worst | checks |
-| skew across levels, clk_src / clk_div2 / clk_div4, slow | <= 0.8 ns | 0.24 / 0.25 / 0.02 ns | checks |
-| related-clock skew at crossing flops in u_port0..3, slow | <= 0.6 ns | 0.127 / 0.154 / 0.133 / 0.139 ns | checks |
-| the same, fast | <= 0.6 ns | 0.067 / 0.075 / 0.069 / 0.070 ns | checks |
-| crossings between u_port0..3 and the top, slow | <= 0.8 ns | 0.231 / 0.212 / 0.222 / 0.233 ns | checks |
+| die area, `tolosar_trf` / `trf_port` | <= 9,450,000 / 2,030,000 um2 | 8,996,108 / 1,914,130 um2 | sign-off |
+| setup, slow / hold, fast, `trf_port` | >= 0 | +0.480 / +0.081 ns | sign-off |
+| setup, slow / hold, fast, `tolosar_trf` (partitions by their views) | >= 0 | +0.304 / +0.130 ns | sign-off |
+| setup / hold, top timed flat with its partitions, func, slow | >= 0 | +0.482 / +0.263 ns | checks |
+| setup / hold, flat, func, fast | >= 0 | +2.258 / +0.086 ns | checks |
+| setup / hold, flat, shift, worst of both corners | >= 0 | +2.161 / +0.060 ns | checks |
+| clock-path transition at every tree pin, slow, partition / top | <= 0.25 ns | 0.198 / 0.159 ns | checks |
+| insertion delay clk_src / clk_div2 / clk_div4, slow | <= 5.1 ns | 3.73 / 3.64 / 3.56 ns | checks |
+| insertion split, top / partition, slow | 2.0 / 2.8 ns | 1.12 / 2.55 ns | checks |
+| skew per domain in each partition, slow | <= 0.6 ns | 0.19 ns worst | checks |
+| skew across levels, clk_src / clk_div2 / clk_div4, slow | <= 0.8 ns | 0.32 / 0.19 / 0.03 ns | checks |
+| related-clock skew at crossing flops in u_port0..3, slow | <= 0.6 ns | 0.130 / 0.152 / 0.130 / 0.150 ns | checks |
+| the same, fast | <= 0.6 ns | 0.061 / 0.056 / 0.062 / 0.055 ns | checks |
+| crossings between u_port0..3 and the top, slow | <= 0.8 ns | 0.211 / 0.264 / 0.304 / 0.243 ns | checks |
 | exceptions among clk_src, clk_div2, clk_div4 | none | none of 17 in 4 modes | exception check |
 | divider phase after every rst_n release | held | held, RTL and final netlists | clock phase runs |
-| utilization of the partitions | 62% | 62.4% | checks |
+| utilization of the partitions | 62% | 63.6% | checks |
 | channels between partitions | <= 40 um | 20 um | checks |
 | keep-out 200 x 200 um | nothing inside | 5.0 um clear at both levels | checks |
-| static IR drop, partition / top | <= 1.5% each | 0.112% / 0.132% | sign-off (estimates: SRAM and partition power from Liberty) |
+| static IR drop, partition / top | <= 1.5% each | 0.102% / 0.149% | sign-off (estimates: SRAM and partition power from Liberty) |
 | DRC, LVS and antennas | clean | clean at both levels; the partition without the kit's extra rules, the top with them and its partitions as black boxes | sign-off |
 | strict antenna deck on the top's GDS | ratio <= 220 | no item | checks |
 | coverage, lines / branches, top | 90% | 99.4% / 98.2% | sign-off |
-| mutants, all / control draw | 85% / 70% | top 90% / 95%, partition 93.3% / 85% | sign-off |
-| hand-off timed alone against sign-off | within 2% | 12 figures, 1.62% at most | hand-off comparison |
-| cells, four partitions and the top | about 133,000 | 123,914 synthesized at 18 comparators | synthesis |
+| mutants, all / control draw | 85% / 70% | top 93.3% / 95%, partition 93.3% / 85% | sign-off |
+| hand-off timed alone against sign-off | within 2% | 12 figures, 1.26% at most | hand-off comparison |
+| cells, four partitions and the top | about 133,000 | 103,522 synthesized at 18 comparators | synthesis |
 
-Power is estimated at 207 mW for the block (48.0 mW for each partition) over the bench's workload run.
+Power is estimated at 147.5 mW for the block (33.0 mW for each partition, 48.0 mW in release 1.1) over the bench's
+workload run. `make measure-units` divides the partition's power by unit and class and its wire by unit; the table
+for both releases is in the record.
 
 ## Closed and open
 
-Closed: the specification, the reference model, the RTL at full size (frozen at commit 9559014, unchanged since),
-the testbench with the review's cases, the constraints by mode with the clock-path limit, the flow from synthesis to
-GDS at both levels on an outline solved from the partition's core area, with each corner's wires as sign-off reads
-them, the scan chains, equivalence of the final netlists, the project's checks, the hand-off views with stand-alone
-constraints and the integration notes, release 1.0 and its erratum, and release 1.1 with a passing sign-off of both
-levels under the release bars.
+Closed: the specification, the reference model, the RTL at full size (frozen at commit 9559014, changed since only
+for the word queue's clock gates of release 1.2), the testbench with the review's cases, the constraints by mode with
+the clock-path limit, the flow from synthesis to GDS at both levels on an outline solved from the partition's core
+area, the partition's placement by unit guides, the scan chains, equivalence of the final netlists, the project's
+checks, the hand-off views with stand-alone constraints and the integration notes, releases 1.0 (with its erratum),
+1.1 and 1.2, each with a passing sign-off of both levels under the release bars.
 
 Open, and written down in the run records:
 
-- The kit's extra DRC rules ran clean on the top's whole merged GDS of release 1.1, in a run of the DRC alone, and so
-  did the main rules' back end and wells; the main rules' front end was killed for memory in that run and did not
-  finish on the whole die. It passed on the top with the partitions as black boxes, and on the partition, in the
-  release run (`runs/release-1.1.rst`).
-- The flat fast-corner hold margin is +0.068 ns, on a scan hop from `clk_src` to `clk_div2` inside a partition with
-  no logic between (route-4); it stays above the +0.053 ns floor of the closure work.
-- Nine mutants survive the release run's draw: partition 7, 27, 93, 98 and 99 and top 13, 14, 16 and 104 (top 101
-  set aside by sign-off). Partition 7 and top 14 and 16 are caught only by the project's unit benches of the event
+- The whole-die DRC of release 1.2 (main and extra rules together, since sign-off cannot run the main rules alone on a top under 10,000 cells) had not finished when this was written; the decks that finished are clean (`runs/release-1.2.rst`). The release run's DRC passed on the top with the partitions as black boxes and on the partition.
+- The flat fast-corner hold margin is +0.060 ns in shift mode, at the top's `readout_data[30]` output against its
+  budget, and +0.086 ns in functional mode, on a scan hop inside a partition.
+- Eight mutants survive the release run's draw: partition 8, 27, 93, 98 and 99 and top 14, 16 and 105 (top 13 and 102
+  set aside by sign-off). Partition 8 and top 14 and 16 are caught only by the project's unit benches of the event
   counter and the timestamp and by the clock phase runs, which sign-off does not count. Partition 27, 93 and 98 and
-  top 13 and 104 are equivalent and partition 99 only moves a write by a cycle that the specification leaves free,
-  by arguments from reading the RTL, not by proof (signoff-3, signoff-4).
+  top 105 are equivalent and partition 99 only moves a write by a cycle that the specification leaves free, by
+  arguments from reading the RTL, not by proof.
 - Power and static drop rest on the SRAMs' Liberty and, at the top, on the partition's own run, so they are
   estimates. Density was not checked (above).
-- The partition places no unit in a region of its own, and the word queue lies at the band's west end, far from the
-  drain at the east edge (the placed picture in `doc/images`).
+- The guided placement saves no power against the placer's own arrangement of the gated netlist (33.04 against 33.06
+  mW) and has 1.8% more wire; all of release 1.2's power saving comes from the gating. The flat check and sign-off
+  differ by the extraction of the top's wires, and the hand-off's hold figures by the register that each port budget
+  counts from (both traced in the record).
+- The partition's input registers (`freeze_in`, `timestamp_in`) have no guide and sit by their loads, up to 1.86 mm
+  from their pins; the freeze input takes 0.78 ns there, inside its cycle.
 - The timing views leave out the APB handshake bounds, which lie inside the block (integration notes, What the
   timing views leave out).
 - Bench judgement calls: one presetn pass slows clk_src to 30 ns mid-run, the queue-fill checks under overload are
