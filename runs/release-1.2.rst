@@ -43,8 +43,8 @@ missing or cut table, an unparsed line or a total off sign-off's by more than 0.
 
 It ran on three sign-off folders: release 1.1's release run; a power and timing run of the gated netlist placed
 without guides, with release 1.1's placement settings (``--only power,parasitics,slack`` on the first gated
-netlist, whose cells equal 1.2's); and the record run of b25f40f, whose final DEFs equal the release run's by hash.
-The middle column therefore gives the share of the gating, and the step to the right that of the placement.
+netlist, whose cells equal 1.2's); and the release run itself, where the record run of b25f40f, whose final DEFs
+have the same hashes, gave identical tables. The middle column therefore gives the share of the gating, and the step to the right that of the placement.
 
 Partition, mW over the workload window:
 
