@@ -211,7 +211,8 @@ results, deck by deck:
      - 0 markers in each
      - 43 to 156 minutes each, four decks at a time
    * - main rules, back end
-     - 0 markers
+     - 0 markers (corrected in release-1.2: the raw report holds 8,192 ``metal1_pin_Offgrid`` markers, all listed
+       ones inside the kit's SRAMs, and sign-off judged none, since the run ended in an error)
      - 40 minutes
    * - main rules, wells
      - 0 markers

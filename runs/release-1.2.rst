@@ -499,7 +499,7 @@ files, whose DEFs have the release run's hashes), without a partition run beside
 GDS) was checked.
 
 The first of the two runs asked for, the main rules alone, could not be made with sign-off: it runs the extra rules
-with the main ones on every block under 10,000 cells, whatever ``extra_rules`` says, and the top has 9,869. This is a
+with the main ones on every block under 10,000 cells, whatever ``extra_rules`` says, and it counts 9,984 cells in the top. This is a
 limit of the command, not of the design; the run below is the second one, main and extra rules together, as in
 release 1.1.
 
@@ -511,46 +511,63 @@ release 1.1.
      - time
      - peak memory
    * - main rules, front end
-     - not started when written
-     - \-
-     - \-
+     - killed for memory (exit -9) at rule ``GFil.d``, holding 11.4 GB by its own log
+     - 22 min
+     - 14.6 GB
    * - main rules, back end
-     - not started when written
-     - \-
-     - \-
+     - 8,192 ``metal1_pin_Offgrid`` markers (the report's cap), all inside the kit's SRAMs; not judged
+     - 34 min
+     - 10.6 GB
    * - main rules, wells
-     - not started when written
-     - \-
-     - \-
+     - 0 markers
+     - 6 min
+     - 1.8 GB
    * - extra rules, part 1
-     - not finished when written
-     - 63 min so far
-     - 16.9 GB
+     - 0 markers
+     - 138 min
+     - 18.4 GB
    * - extra rules, part 2
      - 0 markers
      - 54 min
      - 5.9 GB
    * - extra rules, part 3
-     - not finished when written
-     - 63 min so far
+     - 0 markers
+     - 89 min
      - 11.1 GB
    * - extra rules, part 4
-     - not finished when written
-     - 8 min so far
-     - 6.2 GB
+     - 0 markers
+     - 91 min
+     - 12.9 GB
    * - extra rules, part 5
-     - not finished when written
-     - 63 min so far
+     - 0 markers
+     - 63 min
      - 11.0 GB
    * - extra rules, part 6
-     - not started when written
-     - \-
-     - \-
+     - 0 markers
+     - 36 min
+     - 9.8 GB
 
-The run was still going when this record was written: the decks above that have a result have been read, and the rest stay open.
+The run ended ``ERROR drc`` after 150 minutes (2 of 3 items passed: the GDS matched the database; the run item
+failed), and ``/usr/bin/time`` read 20.5 GB for its largest process::
+
+  ERROR drc          2 of 3 items passed, 8973 s
+          error run: klayout exited with -9: 2026-12-25 01:19:11 +0000: Memory Usage (11356560K) : Executing rule GFil.d
+  SIGNOFF FAIL tolosar_trf (not signed off): 0 passed; failed: drc; not run: ... (the rest, by --only)
+
+The front end of the main rules was killed at the same rule as in release 1.1, 22 minutes in, while three other decks
+of the same run were running (the part 1 and part 4 extra rules and the back end, whose peaks add to 42 GB). It stays
+open, with that figure. All six extra-rule parts and the wells finished with no marker. The back end's raw report
+holds 8,192 ``metal1_pin_Offgrid`` markers, the most that the report lists. Every listed marker lies inside one of the
+kit's SRAM cells, which sign-off takes as black boxes in its own runs, but which the whole-die check reads inside the
+partition cell. Since the run ended in an error, sign-off judged none of the reports.
+
+Correction to release 1.1's record: its whole-die run's back end report, read again, holds the same 8,192
+``metal1_pin_Offgrid`` markers, where that record said 0.
+
 
 Peak memory was sampled every 20 seconds from each KLayout process; times run from a deck's start to its report.
-The run started at 23:18 beside the release run, with a raised OOM score so that the release run kept its memory.
+The run started at 23:18 beside the release run, and later a check of main's CI ran beside it until about 01:00; it
+had a raised OOM score so that those kept their memory.
 
 
 Hand-off views timed alone
@@ -604,6 +621,9 @@ Not run
 
 - The partition's DRC with the kit's extra rules at the release: sign-off leaves them out of a release over 10,000
   cells. The record run, on the same layout, ran them and was clean.
+- The kit's main DRC rules alone on the top's whole die: sign-off runs the extra rules with them on a top under 10,000
+  cells, so this is a limit of the command (tool). The front end of the main rules on the whole die was killed for
+  memory (above) and stays open.
 - Density, at both levels: the block carries no fill, and the kit's density rules judge a filled layout; the chip's
   fill covers the block.
 - Power and static drop rest on the SRAMs' Liberty and, at the top, on each partition's own run, so they are

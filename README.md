@@ -79,7 +79,7 @@ checks, the hand-off views with stand-alone constraints and the integration note
 
 Open, and written down in the run records:
 
-- The whole-die DRC of release 1.2 (main and extra rules together, since sign-off cannot run the main rules alone on a top under 10,000 cells) had not finished when this was written; the decks that finished are clean (`runs/release-1.2.rst`). The release run's DRC passed on the top with the partitions as black boxes and on the partition.
+- The main DRC rules could not run alone on the top's whole die, because sign-off runs the extra rules with them on any top under 10,000 cells (tool). The whole-die run with both killed the main rules' front end for memory again (exit -9 at `GFil.d`, 11.4 GB, beside three decks of the same run); the six extra-rule parts and the wells were clean, and the back end listed 8,192 off-grid Metal1 pin markers, all inside the kit's SRAMs, which sign-off's own runs take as black boxes (`runs/release-1.2.rst`). The release run's DRC passed on the top with the partitions as black boxes and on the partition.
 - The flat fast-corner hold margin is +0.060 ns in shift mode, at the top's `readout_data[30]` output against its
   budget, and +0.086 ns in functional mode, on a scan hop inside a partition.
 - Eight mutants survive the release run's draw: partition 8, 27, 93, 98 and 99 and top 14, 16 and 105 (top 13 and 102
