@@ -241,9 +241,27 @@ Top registers
      - ``TRIGGER_TIME_HI``
      - RO
      - bits 15:0: bits 47:32 of the same
+   * - 0x080 + 0x4 L
+     - ``LEVEL_MASK_EXT`` (L = 0 to 3), from release 1.3
+     - RW
+     - bit 2 p + c - 16: comparator c (16 or 17) of port p; bits 31:8 read 0
 
-A level mask covers comparators 0 to 15 of each port. With more than 16 comparators in a port, the others can record
-but cannot trigger.
+``LEVEL_MASK_LO`` and ``LEVEL_MASK_HI`` cover comparators 0 to 15 of each port, and ``LEVEL_MASK_EXT`` covers
+comparators 16 and 17, so that every comparator of the four ports can take part in a trigger. Before release 1.3 the
+masks covered comparators 0 to 15 alone, and 0x080 to 0x08C were unused addresses.
+
+``ID`` reads 0x54524601 in every release. Software tells release 1.3 from earlier ones by writing a nonzero value to
+``LEVEL_MASK_EXT`` of level 0 and reading it back: release 1.3 returns the value, and earlier releases return 0.
+
+A level mask write takes effect from the core cycle after the write completes, for every mask word alike:
+
+- a write while a sequence runs changes the mask of its level, whether or not that level is the current one. A match
+  that reaches the sequencer in the core cycle of the write is tested against the old or the new mask: that order is
+  free;
+- in the cycle in which the sequence moves up, the sequencer tests the level it is leaving; from the next cycle on, the
+  new level's masks (``LO``, ``HI`` and ``EXT`` together) apply;
+- every mask word reads 0 after ``rst_n``, and the first access after ``rst_n`` ends is carried out normally, as for any
+  top register.
 
 Port registers
 ~~~~~~~~~~~~~~
