@@ -3,6 +3,7 @@ include tools/pnr.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 include ci.mk
 
 .PHONY: all images gds check-layout test-layout
