@@ -62,12 +62,17 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call GDS_LEVEL,$(level))))
 # checks.
 ANTENNA_THREADS := 4
 
-.PHONY: antenna-strict test-antenna-strict test-clock-slew
+.PHONY: antenna-strict eco-antenna-strict test-antenna-strict test-clock-slew
 
 antenna-strict:
 	python3 signoff/checks/antenna_strict.py --gds build/tolosar_trf/final.gds --top tolosar_trf \
 		--out build/checks/antenna --threads $(ANTENNA_THREADS) \
 		--def tolosar_trf=build/tolosar_trf/final.def --def trf_port=build/trf_port/final.def
+
+eco-antenna-strict: build/eco/final.gds
+	python3 signoff/checks/antenna_strict.py --gds build/eco/final.gds --top tolosar_trf \
+		--out build/checks_eco/antenna --threads $(ANTENNA_THREADS) \
+		--def tolosar_trf=build/eco/final.def --def trf_port=build/trf_port/final.def
 
 test-antenna-strict:
 	python3 -m pytest -q tests/test_antenna_strict.py

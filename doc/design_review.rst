@@ -6,7 +6,8 @@ plan. Each row is a case that they worked through and that broke the plan as it 
 the plan and the test or run that shows it. Rows R1 to R14 come from the first round. Rows S1 to S6 come from a second
 reading of the plan, in which nothing was run; each of them held against the plan, and the fix is now part of the
 specification. Rows R15 to R19 come from the review of release 1.2, which gates the word queue's clock and places the
-partition's units by the data flow.
+partition's units by the data flow. Rows R20 to R27 come from the review of release 1.3, the functional ECO that lets
+comparators 16 and 17 of every port trigger.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,67 @@ partition's units by the data flow.
      - minor
      - The main rules and the extra rules run as separate runs, with each deck's time and peak memory recorded.
      - DRC runs in the release 1.2 run record
+   * - R20
+     - The first plan took release 1.2's top netlist as the ECO's committed base and changed ``rtl/`` and ``tb/`` in
+       place. Netlists are not committed, and the partition signs off on the top's bench, so a bench grown in
+       ``tb/`` fails against the partition's run and the top's ``levels`` check fails with it.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/`` and the flow stay at release 1.2, and make rebuilds its databases. The RTL, bench
+       and model changes are patches in ``eco/`` that make applies to a copy under the build folder.
+     - the base check of the final DEF hashes (``eco/base.sha256``) ahead of every ECO run; the partition's
+       sign-off run; ``signoff lock`` with ``tb/`` locked
+   * - R21
+     - The ECO wrote the top's final layout and was judged by the top's configuration, so ``rtl`` and ``equiv`` fail on
+       the new registers, and as a layout stage it would also run on the partition, whose DEF would change.
+     - serious
+     - A top-only ECO target with its own build folder and configuration, ``signoff/tolosar_trf_eco.toml``, with
+       ``[frozen]`` from release 1.2's final top DEF and the new and swept cells under ``except``. Sign-off's
+       ``frozen`` figures are the ECO's evidence.
+     - ``frozen`` item and figures in the ECO's sign-off runs
+   * - R22
+     - Hanging about 40 new flops on the nearest clock leaf gives it a fanout near 48 against a cluster size and
+       Liberty fanout of 8, fails ``electrical`` and the 0.25 ns clock-path limit, and moves the latency that the
+       top's trees were matched to.
+     - serious
+     - New leaf buffers of the siblings' cell, at most 8 registers each, driven from the parent of the nearest
+       sibling leaf whose parent has room, placed at their registers' centre and measured against the siblings'
+       latency.
+     - clock-path transition, skew across levels, insertion and crossing-skew figures of the ECO's top; the ECO's
+       clock report
+   * - R23
+     - Incremental detailed routing moves neighbouring wires and the balanced clock trunk, whatever their wire type
+       or dont_touch, so the equal arrivals behind every related-clock figure move and "nothing else moved" fails.
+     - serious
+     - Route the changed nets with every other net held as special wiring and splice the result; where that is not
+       done, accept the router's moves and measure every clock figure and the flat timing again. Antenna repair and
+       detailed routing are repeated before fill.
+     - ``nets_rerouted`` figure; clock figures and flat timing of the ECO's top
+   * - R24
+     - Only register names survive synthesis, so a patch cannot find ``level_hit`` or the read multiplexer by name,
+       and with release 1.2's netlist as the synthesized netlist ``equiv`` and ``gatesim`` fail on the new registers
+       and tests.
+     - serious
+     - The patched copy is synthesized with the project's script and is the ECO's synthesized netlist. The fan-in
+       cones of the changed and new registers are copied onto the layout's nets, matched by function, and dead gates
+       are swept.
+     - equivalence of the ECO's final netlist with the patched RTL; sign-off's ``equiv``, ``rtl`` and ``gatesim``
+       on the ECO
+   * - R25
+     - The top's configuration sets ``extra_rules = false``, which binds once the top passes 10,000 cells, so a record
+       run would leave the kit's extra DRC rules out as well.
+     - minor
+     - The ECO's configuration leaves the key unset.
+     - ``drc`` items of the ECO's record run
+   * - R26
+     - The eight ``match[16..17]`` nets had no antenna diodes, because the flow places them only at gates that
+       partition pins drive, and the strict antenna deck would see the new nets.
+     - minor
+     - The ECO places the same diode at each new match-stage register.
+     - strict antenna deck on the ECO's GDS
+   * - R27
+     - The scan shift run checks each chain's length and ends against the flow's chain report, which the ECO's
+       stitching changes.
+     - minor
+     - The ECO writes its own chain report, which its scan shift run reads.
+     - scan shift of the ECO's final netlist
+

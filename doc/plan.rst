@@ -539,3 +539,51 @@ Layers
 ------
 
 Partitions route signals on Metal1 to Metal5 and use TopMetal1 for their grid. The top routes up to TopMetal1.
+
+Release 1.3: comparators 16 and 17 trigger
+------------------------------------------
+
+With 18 comparators a port, the level masks of releases 1.0 to 1.2 cover comparators 0 to 15, so 8 of the 72 comparators
+can record but never trigger. The partitions already register and drive all 18 match bits. At the top the match stage
+of bits 16 and 17 had no load, synthesis removed it, and the eight partition pins ``match[16]`` and ``match[17]`` ended
+unconnected. Release 1.3 changes the top alone:
+
+- ``top_registers`` holds ``LEVEL_MASK_EXT`` for each level (8 bits, bit 2p + c - 16), at 0x080 + 4L, reset to 0. The
+  read multiplexer returns it there. ``ID`` stays 0x54524601, and software tells the releases apart by writing the
+  register and reading it back.
+- ``trigger_sequencer`` registers ``match[p][16..17]`` as it does the other bits and ORs them, under the current level's
+  ``LEVEL_MASK_EXT``, into ``level_hit``. No stage is added, so the bench's freeze latency stays 9 core cycles.
+- About 40 new registers (32 mask bits and 8 match-stage bits) on ``clk_src``, and the cones that read them. The
+  partition's RTL, netlist, layout and views keep release 1.2's hashes.
+
+We make the change as a functional ECO on release 1.2's routed top. ``rtl/``, ``tb/``, ``model/``, the constraints and
+the layout stages stay as in release 1.2, so make rebuilds its databases, and ``eco/base.sha256`` holds their final
+DEF hashes, which every ECO run checks first. The RTL, bench and model changes are patches in ``eco/``, which make
+applies to a copy under ``build/eco/src``. The ECO target writes under ``build/eco`` alone:
+
+1. The copy is synthesized with the project's script, registers keeping their names. That netlist is the ECO
+   configuration's synthesized netlist.
+2. Synthesis restructures logic that did not change, so gates cannot be matched by name or shape. Every net of the new
+   netlist and of the routed top is given a key: its values over 2^18 random patterns at the registers, macro pins and
+   ports, in segments of differing bias so that wide ORs and full address decodes are seen both ways, together with
+   the set of leaves it depends on. Registers whose D key changed, and new registers, get the new netlist's fan-in
+   cones, down to nets whose key the layout already has. A load joins, among the layout's nets with the same key, the
+   nearest one with room under the fanout limit of 8. Gates left without load are swept.
+3. The new cells are placed in free sites from the centre of what they connect, with every other cell locked.
+4. The new registers are clocked from new leaf buffers of their siblings' cell, at most 8 registers each, clustered
+   within 100 um, driven from the parent of the nearest sibling leaf whose parent has room for one more leaf. Their
+   latency is reported against the siblings'.
+5. Each family of new registers is stitched into the chain of a sibling, right after it, and the ECO writes its own
+   chain report. A diode goes beside each new register input that a partition drives, as the flow does at the top.
+6. Repairs of slew, setup and hold may change only the new cells, the nets that gained loads and the partition pins
+   that had no load: every other cell and net is dont_touch and every other cell is locked. They run on the placement,
+   on global routes and on extracted wires, up to three rounds of the last, each followed by antenna repair and
+   detailed routing of the nets that it changed.
+7. The router's detailed routing of the changed nets also moves neighbouring wires. We accept that, and measure every
+   clock figure and the flat timing of the ECO's top again.
+
+The equivalence checker proves the ECO's final netlist equal to the patched RTL, so a false match of keys cannot pass
+unseen. The ECO has its own sign-off configuration, ``signoff/tolosar_trf_eco.toml``, with the top's limits.
+``[frozen]`` starts from release 1.2's final top DEF and keeps ports, pins, pin order, outline, placement and clock
+tree; the new registers, the ECO's cells (all named ``eco_*``) and the swept gates stand under ``except``. The swept
+gates' list is written by ``flow/eco_frozen.py``, and a check fails when the committed list differs from the build's.

@@ -245,16 +245,30 @@ foreach stem [array names groups] {
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
 
-    # the siblings' leaf nearest to these registers gives the cell and the parent net
+    # The siblings' leaf nearest to these registers, among those whose parent net has room under the
+    # fanout limit for one more leaf, gives the cell and the parent net.
     set nearest ""
     set best 1e30
     foreach sibling_leaf [dict keys $leaves] {
+      set parent ""
+      foreach iterm [$sibling_leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          set parent [$iterm getNet]
+        }
+      }
+      set loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      if {$loads >= $leaf_limit} {
+        continue
+      }
       set box [$sibling_leaf getBBox]
       set far [expr {hypot([$box xCenter] - $x, [$box yCenter] - $y)}]
       if {$far < $best} {
         set best $far
         set nearest $sibling_leaf
       }
+    }
+    if {$nearest eq ""} {
+      error "no parent net of the $stem registers' leaves has room for another leaf"
     }
     foreach iterm [$nearest getITerms] {
       if {[$iterm isInputSignal]} {
@@ -341,6 +355,7 @@ proc repair_new {} {
       $net setDoNotTouch 1
     }
   }
+  lock_old LOCKED
   repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
   read_sdc $mode_sdc
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_remap
@@ -360,13 +375,12 @@ proc repair_new {} {
   foreach net $kept_nets {
     $net setDoNotTouch 1
   }
-  lock_old LOCKED
   detailed_placement
   lock_old PLACED
 }
 
 proc clear_wires {nets} {
-  upvar #0 block block
+  upvar #0 block block live_nets live
   set live [dict create]
   foreach item [$block getNets] {
     dict set live $item 1
@@ -378,29 +392,74 @@ proc clear_wires {nets} {
   }
 }
 
+proc changed_nets {before after} {
+  set changed {}
+  dict for {net pins} $after {
+    if {![dict exists $before $net] || [dict get $before $net] ne $pins} {
+      lappend changed $net
+    }
+  }
+  puts "the repairs changed [llength $changed] nets"
+  return $changed
+}
+
 repair_new
 
 # ROUTE
 # The changed nets lose their old wires and are routed again; the repairs on the global routes change
 # more nets, whose wires go too.
 clear_wires $rerouted
+set file [open $reports/eco_placed_nets.txt w]
+foreach net [lsort -unique $rerouted] {
+  if {[dict exists $live_nets $net]} {
+    puts $file [$net getName]
+  }
+}
+close $file
+write_def $build/eco_placed.def
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 set before [snapshot]
 global_route -start_incremental
 repair_new
-set after [snapshot]
-set changed {}
-dict for {net pins} $after {
-  if {![dict exists $before $net] || [dict get $before $net] ne $pins} {
-    lappend changed $net
-  }
-}
-puts "repairs on the global routes changed [llength $changed] nets"
-clear_wires $changed
+clear_wires [changed_nets $before [snapshot]]
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+lock_old LOCKED
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+lock_old PLACED
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# REPAIR ON THE EXTRACTED WIRES
+# The last misses are repaired on the routed wires, and the nets that the repair changed are routed
+# again, with antenna repair ahead of the router. Up to three rounds, while setup or hold misses.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco_routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner [corner_spef $build/eco_routed.spef $corner]
+  }
+  read_sdc $mode_sdc
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  read_sdc $::env(SDC_FILE)
+  puts [format "extracted round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+  set before [snapshot]
+  global_route -start_incremental
+  repair_new
+  set changed [changed_nets $before [snapshot]]
+  clear_wires $changed
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  if {![llength $changed]} {
+    break
+  }
+  lock_old LOCKED
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  lock_old PLACED
+  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 
 # NAMES
@@ -433,12 +492,12 @@ foreach corner $corners {
   read_spef -corner $corner [corner_spef $build/final.spef $corner]
 }
 read_sdc $::env(SDC_FILE)
-report_stage eco
+report_stage eco_finish
 
 set report [open $reports/eco_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-set summary [open $reports/eco_route_summary.txt w]
+set summary [open $reports/eco_detail_route_summary.txt w]
 puts $summary "router violations $violations  antenna violations $antennas"
 close $summary
 if {$violations || $antennas} {

@@ -1,4 +1,4 @@
-include = "signoff/tolosar_trf_eco.limits.toml"
+include = ["signoff/tolosar_trf_eco.limits.toml", "signoff/tolosar_trf_eco.frozen.toml"]
 patience = 3
 
 # The patched copy of the RTL, bench and model that make writes from eco/
@@ -101,16 +101,3 @@ reason = "APB carries byte addresses of 32-bit registers, and the specification 
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# ECO
-# The ECO starts from release 1.2's routed top and keeps its ports, pins, outline, placement and clock
-# tree. The cells that it adds or removes are listed under except.
-[frozen]
-start = "build/tolosar_trf/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_top_registers.level_mask_ext*",    # the new mask registers
-  "u_trigger_sequencer.match_stage*",   # match stage of comparators 16 and 17, new; the others stay
-  "eco_*",                              # the patch's gates, leaf buffers, diodes and repair buffers
-]
-reason = "comparators 16 and 17 of every port can trigger: new mask registers, their match stage and their logic"

@@ -698,7 +698,7 @@ def main():
     args = parser.parse_args()
 
     configs = sorted(path for path in glob.glob(os.path.join(args.root, "signoff", "*.toml"))
-                     if not path.endswith(".limits.toml"))
+                     if not path.endswith((".limits.toml", ".frozen.toml")))
     if args.level:
         configs = [os.path.join(args.root, "signoff", f"{level}.toml") for level in args.level]
     if not configs:

@@ -158,7 +158,8 @@ def extraction_jobs(args, views):
     lefs = [os.path.expandvars(os.path.join(SRAM_LEF, macro + ".lef")) for macro in MACROS]
     jobs = {}
     for level, extra in ((PARTITION, []), (TOP, [os.path.join(args.build, PARTITION, PARTITION + ".lef")])):
-        def_file = os.path.join(args.build, level, "final.def")
+        given = args.partition_def if level == PARTITION else args.top_def
+        def_file = given or os.path.join(args.build, level, "final.def")
         log = os.path.join(views, f"{level}.log")
         env = {"CHECK_LEVEL": level, "CHECK_OUT": views, "CHECK_DEF": def_file, "CHECK_LEFS": " ".join(lefs + extra)}
         missing = [path for path in [def_file] + extra if not os.path.exists(os.path.join(REPO, path))]
