@@ -89,7 +89,7 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/eco.sha256
 		DB_IN=build/tolosar_trf/final.odb ECO_OUT=$(ECO) ECO_PATCH=$(ECO)/patch/patch.tcl \
 		$(PNR) -threads $(PNR_THREADS) -exit -log $(ECO)/logs/eco.log flow/eco.tcl \
 		> /dev/null 2>&1 || { tail -20 $(ECO)/logs/eco.log; exit 1; }
-	@cat $(ECO)/reports/eco_route_summary.txt
+	@cat $(ECO)/reports/eco_detail_route_summary.txt
 	mkdir -p $(ECO)/reports && cp $(ECO)/patch/chains.txt $(ECO)/reports/6_scan_chains.txt
 
 $(ECO)/final.gds: $(ECO)/final.def flow/gds_merge.py build/trf_port/trf_port.lef build/trf_port/final.gds

@@ -4,7 +4,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: tools/run_clock_phase.sh [--netlists DIR] [--ports] [--out DIR] [TEST ...]"
+usage="usage: tools/run_clock_phase.sh [--design JSON] [--netlists DIR] [--ports] [--out DIR] [TEST ...]"
+design=design.json
 netlists=
 ports=0
 out=build/clock_phase
@@ -13,6 +14,7 @@ limit=${CLOCK_PHASE_TIMEOUT:-900}
 
 while (( $# )); do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --netlists) netlists=$2; shift 2 ;;
     --ports) ports=1; shift ;;
     --out) out=$2; shift 2 ;;
@@ -28,17 +30,20 @@ mkdir -p "$out"
 # FILE LIST
 # The netlists take the kit's cell models, which replace the bench's own clock gate model.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-python3 - "$kit" "$netlists" "$ports" > "$out/files.f" <<'EOF'
+python3 - "$kit" "$netlists" "$ports" "$design" > "$out/files.f" <<'EOF'
 import json
+import os
 import sys
 
 kit, netlists, ports = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[4]))
 bench = design["bench"]["files"]
+package = [name for name in design["files"] if name.endswith("trf_pkg.sv")]
+bench_dir = os.path.dirname([name for name in bench if name.endswith("clock_phase_check.sv")][0])
 if netlists:
-    files = ["rtl/trf_pkg.sv", f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+    files = package + [f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
              f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v", f"{netlists}/trf_port.v", f"{netlists}/tolosar_trf.v"]
-    bench = [name for name in bench if not name.startswith("tb/models/")]
+    bench = [name for name in bench if "/models/" not in name]
 else:
     files = list(design["files"])
 for macro in ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
@@ -46,7 +51,7 @@ for macro in ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bis
     files.append(f"{kit}/sg13g2_sram/verilog/{macro}.v")
 files += bench
 if not ports:
-    files.append("tb/clock_phase_pins.sv")
+    files.append(f"{bench_dir}/clock_phase_pins.sv")
 print("\n".join(files))
 EOF
 
