@@ -305,6 +305,8 @@ class LayoutNetlist:
                 master = layout.master.get(instance)
                 if master is None:
                     continue
+                if master not in directions:
+                    raise SystemExit(f"layout cell {instance}: no pin directions for {master}")
                 self.cells.setdefault(instance, (master, {}))[1][pin] = net
                 if directions.get(master, {}).get(pin) == "output":
                     self.driver[net] = (instance, pin)
@@ -624,7 +626,7 @@ class Patch:
 
     # DIODES
     def diodes(self, blocks):
-        """A diode beside each new register input that a partition drives."""
+        """A diode beside each input of a new cell that a partition drives."""
         result = []
         for cell, (master, pins) in self.cells.items():
             for pin, reference in pins.items():
