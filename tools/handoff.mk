@@ -3,6 +3,12 @@
 # content of an input changes, not its date: the recipes for the .sha256 files run every time and
 # rewrite them only on a change.
 HANDOFF := build/handoff
+
+# The top's views come from the ECO of release 1.3; HANDOFF_TOP=build/tolosar_trf gives release 1.2's.
+HANDOFF_TOP ?= build/eco
+HANDOFF_SOURCE_trf_port := build/trf_port
+HANDOFF_SOURCE_tolosar_trf := $(HANDOFF_TOP)
+HANDOFF_WORK := $(HANDOFF_TOP)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_EXTRACT := openroad
 HANDOFF_MODES := func shift
@@ -21,41 +27,41 @@ HANDOFF_FILES := tolosar_trf.gds tolosar_trf.lef \
 handoff: $(HANDOFF)/manifest.txt
 
 # The manifest names the commit, the layouts and every view with its hash.
-$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def)
-	{ echo "commit $$(git describe --always --dirty)"; sha256sum $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.def); \
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_SOURCE_$(level))/final.def)
+	{ echo "commit $$(git describe --always --dirty)"; sha256sum $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_SOURCE_$(level))/final.def); \
 		cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
 	mv $@.new $@
 
 # NETLIST AND ABSTRACT OF EACH LEVEL
 define HANDOFF_LEVEL
-build/$(1)/handoff/netlist.sha256: handoff-force build/$(1)/final.odb
+$(HANDOFF_SOURCE_$(1))/handoff/netlist.sha256: handoff-force $(HANDOFF_SOURCE_$(1))/final.odb
 	@mkdir -p $$(@D)
-	@{ $(PNR) --version; sha256sum flow/handoff_netlist.tcl flow/$(1).cfg.tcl $(LAYOUT_SHARED) build/$(1)/final.odb; } > $$@.new
+	@{ $(PNR) --version; sha256sum flow/handoff_netlist.tcl flow/$(1).cfg.tcl $(LAYOUT_SHARED) $(HANDOFF_SOURCE_$(1))/final.odb; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF)/$(1).v $(HANDOFF_ABSTRACT_$(1)) &: build/$(1)/handoff/netlist.sha256
+$(HANDOFF)/$(1).v $(HANDOFF_ABSTRACT_$(1)) &: $(HANDOFF_SOURCE_$(1))/handoff/netlist.sha256
 	@mkdir -p $(HANDOFF)
-	LEVEL=$(1) DB_IN=build/$(1)/final.odb NETLIST_OUT=$(HANDOFF)/$(1).v $(if $(HANDOFF_ABSTRACT_$(1)),LEF_OUT=$(HANDOFF_ABSTRACT_$(1))) \
-		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/$(1)/handoff/netlist.log flow/handoff_netlist.tcl \
-		> /dev/null 2>&1 || { tail -20 build/$(1)/handoff/netlist.log; exit 1; }
+	LEVEL=$(1) DB_IN=$(HANDOFF_SOURCE_$(1))/final.odb NETLIST_OUT=$(HANDOFF)/$(1).v $(if $(HANDOFF_ABSTRACT_$(1)),LEF_OUT=$(HANDOFF_ABSTRACT_$(1))) \
+		$(PNR) -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_SOURCE_$(1))/handoff/netlist.log flow/handoff_netlist.tcl \
+		> /dev/null 2>&1 || { tail -20 $(HANDOFF_SOURCE_$(1))/handoff/netlist.log; exit 1; }
 
 # PARASITICS
 # OpenROAD's extraction, the one that sign-off runs, writes the parasitics of every corner. The router's
 # own extraction of the same top read 0.405 ns of setup slack at the slow corner where sign-off read
 # 0.447 ns, far outside the 2% that the hand-off is held to.
-build/$(1)/handoff/extract.sha256: handoff-force build/$(1)/final.def $(filter build/%,$(HANDOFF_LEFS_$(1)))
+$(HANDOFF_SOURCE_$(1))/handoff/extract.sha256: handoff-force $(HANDOFF_SOURCE_$(1))/final.def $(filter build/%,$(HANDOFF_LEFS_$(1)))
 	@mkdir -p $$(@D)
-	@{ $(HANDOFF_EXTRACT) -version; sha256sum flow/handoff_extract.tcl flow/platform.tcl build/$(1)/final.def \
+	@{ $(HANDOFF_EXTRACT) -version; sha256sum flow/handoff_extract.tcl flow/platform.tcl $(HANDOFF_SOURCE_$(1))/final.def \
 		$(HANDOFF_LEFS_$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: build/$(1)/handoff/extract.sha256
-	rm -rf build/$(1)/handoff/extract
-	mkdir -p build/$(1)/handoff/extract $(HANDOFF)
-	LEVEL=$(1) DEF_IN=build/$(1)/final.def LEFS="$(HANDOFF_LEFS_$(1))" SPEF_DIR=build/$(1)/handoff/extract \
+$(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: $(HANDOFF_SOURCE_$(1))/handoff/extract.sha256
+	rm -rf $(HANDOFF_SOURCE_$(1))/handoff/extract
+	mkdir -p $(HANDOFF_SOURCE_$(1))/handoff/extract $(HANDOFF)
+	LEVEL=$(1) DEF_IN=$(HANDOFF_SOURCE_$(1))/final.def LEFS="$(HANDOFF_LEFS_$(1))" SPEF_DIR=$(HANDOFF_SOURCE_$(1))/handoff/extract \
 		$(HANDOFF_EXTRACT) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_extract.tcl \
-		> build/$(1)/handoff/extract.log 2>&1 || { tail -20 build/$(1)/handoff/extract.log; exit 1; }
-	mv $(foreach corner,$(LAYOUT_CORNERS),build/$(1)/handoff/extract/$(1)_$(corner).spef) $(HANDOFF)/
+		> $(HANDOFF_SOURCE_$(1))/handoff/extract.log 2>&1 || { tail -20 $(HANDOFF_SOURCE_$(1))/handoff/extract.log; exit 1; }
+	mv $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF_SOURCE_$(1))/handoff/extract/$(1)_$(corner).spef) $(HANDOFF)/
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
 
@@ -73,18 +79,18 @@ HANDOFF_SDC_shift := constraints/tolosar_trf_shift.sdc
 HANDOFF_TOP_SPEF := $(foreach corner,$(LAYOUT_CORNERS),$(HANDOFF)/tolosar_trf_$(corner).spef)
 
 define HANDOFF_CONSTRAINTS
-build/tolosar_trf/handoff/sdc_$(1).sha256: handoff-force build/tolosar_trf/final.odb $(HANDOFF_SDC_$(1)) \
+$(HANDOFF_WORK)/sdc_$(1).sha256: handoff-force $(HANDOFF_TOP)/final.odb $(HANDOFF_SDC_$(1)) \
 		$(filter %.lib,$(LAYOUT_VIEWS_tolosar_trf)) $(HANDOFF_TOP_SPEF)
 	@mkdir -p $$(@D)
 	@{ $(PNR) --version; sha256sum flow/handoff_sdc.tcl flow/handoff_compare.py flow/platform.tcl flow/tolosar_trf.cfg.tcl \
 		/opt/signoff/sdc.tcl $$(filter-out handoff-force,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF)/tolosar_trf.$(1).sdc: build/tolosar_trf/handoff/sdc_$(1).sha256
-	LEVEL=tolosar_trf CORNERS="$(LAYOUT_CORNERS)" DB_IN=build/tolosar_trf/final.odb SPEF_IN="$(HANDOFF_TOP_SPEF)" \
+$(HANDOFF)/tolosar_trf.$(1).sdc: $(HANDOFF_WORK)/sdc_$(1).sha256
+	LEVEL=tolosar_trf CORNERS="$(LAYOUT_CORNERS)" DB_IN=$(HANDOFF_TOP)/final.odb SPEF_IN="$(HANDOFF_TOP_SPEF)" \
 		SDC_IN="$(HANDOFF_SDC_$(1))" SDC_OUT=$$@ \
-		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/tolosar_trf/handoff/sdc_$(1).log flow/handoff_sdc.tcl \
-		> /dev/null 2>&1 || { tail -20 build/tolosar_trf/handoff/sdc_$(1).log; rm -f $$@; exit 1; }
+		$(PNR) -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/sdc_$(1).log flow/handoff_sdc.tcl \
+		> /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1).log; rm -f $$@; exit 1; }
 	python3 flow/handoff_compare.py --check-sdc $$@ || { rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_CONSTRAINTS,$(mode))))
@@ -92,27 +98,27 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_CONSTRAINTS,$(mode))))
 # TIMING VIEWS OF THE TOP
 # One session a corner, from constraints without driving cells, as for the partition's views, each with
 # the hand-off parasitics of its corner.
-build/tolosar_trf/handoff/views.sdc: $(call LAYOUT_SDC,tolosar_trf)
+$(HANDOFF_WORK)/views.sdc: $(call LAYOUT_SDC,tolosar_trf)
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
-build/tolosar_trf/handoff/timing.sha256: handoff-force build/tolosar_trf/final.odb build/tolosar_trf/handoff/views.sdc \
+$(HANDOFF_WORK)/timing.sha256: handoff-force $(HANDOFF_TOP)/final.odb $(HANDOFF_WORK)/views.sdc \
 		$(filter %.lib,$(LAYOUT_VIEWS_tolosar_trf)) $(HANDOFF_TOP_SPEF)
 	@{ $(PNR) --version; sha256sum flow/handoff_timing.tcl flow/platform.tcl flow/outline.tcl flow/tolosar_trf.cfg.tcl \
 		$(LAYOUT_VIEW_HOOKS) /opt/signoff/sdc.tcl $(filter-out handoff-force,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define HANDOFF_TIMING
-$(HANDOFF)/tolosar_trf_$(1).lib: build/tolosar_trf/handoff/timing.sha256
-	LEVEL=tolosar_trf CORNER=$(1) DB_IN=build/tolosar_trf/final.odb SDC_FILE=build/tolosar_trf/handoff/views.sdc \
+$(HANDOFF)/tolosar_trf_$(1).lib: $(HANDOFF_WORK)/timing.sha256
+	LEVEL=tolosar_trf CORNER=$(1) DB_IN=$(HANDOFF_TOP)/final.odb SDC_FILE=$(HANDOFF_WORK)/views.sdc \
 		PNR_HOOKS=$(LAYOUT_VIEW_HOOKS) LIB_OUT=$$@ SPEF_IN=$(HANDOFF)/tolosar_trf_$(1).spef \
-		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/tolosar_trf/handoff/timing_$(1).log flow/handoff_timing.tcl \
-		> /dev/null 2>&1 || { tail -20 build/tolosar_trf/handoff/timing_$(1).log; exit 1; }
+		$(PNR) -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_WORK)/timing_$(1).log flow/handoff_timing.tcl \
+		> /dev/null 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
 endef
 $(foreach corner,$(LAYOUT_CORNERS),$(eval $(call HANDOFF_TIMING,$(corner))))
 
 # LAYOUT
-$(HANDOFF)/tolosar_trf.gds: build/tolosar_trf/final.gds
+$(HANDOFF)/tolosar_trf.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -120,20 +126,20 @@ $(HANDOFF)/tolosar_trf.gds: build/tolosar_trf/final.gds
 # A plain timing session of each mode and corner reads the hand-off and the kit's libraries alone. Its
 # worst setup and hold slack must lie within 2% of sign-off's on the same layout. HANDOFF_SIGNOFF names
 # another sign-off folder, HANDOFF_COMPARE_ARGS adds options (--sdc MODE=FILE, --modes).
-HANDOFF_SIGNOFF ?= build/signoff/tolosar_trf
+HANDOFF_SIGNOFF ?= $(if $(filter build/eco,$(HANDOFF_TOP)),build/signoff/tolosar_trf_eco,build/signoff/tolosar_trf)
 HANDOFF_TIMER := sta -no_splash -exit
 HANDOFF_COMPARE = python3 flow/handoff_compare.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)/report.json \
-	--layout build/tolosar_trf/final.def --timer "$(HANDOFF_TIMER)" --threads $(HANDOFF_THREADS)
+	--layout $(HANDOFF_TOP)/final.def --timer "$(HANDOFF_TIMER)" --threads $(HANDOFF_THREADS)
 
 handoff-compare: handoff
-	$(HANDOFF_COMPARE) --out build/tolosar_trf/handoff/compare $(HANDOFF_COMPARE_ARGS)
+	$(HANDOFF_COMPARE) --out $(HANDOFF_WORK)/compare $(HANDOFF_COMPARE_ARGS)
 
 # The same comparison with the setup uncertainties raised in the functional SDC must fail on the limit,
 # not for want of a figure.
 handoff-compare-bad: handoff
-	python3 tests/cases/handoff_bad/alter_sdc.py $(HANDOFF)/tolosar_trf.func.sdc build/tolosar_trf/handoff/bad/tolosar_trf.func.sdc
-	@status=0; $(HANDOFF_COMPARE) --out build/tolosar_trf/handoff/bad --modes func \
-		--sdc func=build/tolosar_trf/handoff/bad/tolosar_trf.func.sdc || status=$$?; \
+	python3 tests/cases/handoff_bad/alter_sdc.py $(HANDOFF)/tolosar_trf.func.sdc $(HANDOFF_WORK)/bad/tolosar_trf.func.sdc
+	@status=0; $(HANDOFF_COMPARE) --out $(HANDOFF_WORK)/bad --modes func \
+		--sdc func=$(HANDOFF_WORK)/bad/tolosar_trf.func.sdc || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "the altered SDC fails the comparison, as it must"; \
 	else echo "the altered SDC gave exit $$status, not the limit's failure"; exit 1; fi
 
@@ -144,7 +150,8 @@ test-handoff:
 # Printed from the top's final layout, the outline's settings, the project's checks and the hand-off.
 # HANDOFF_FIGURES_ARGS=--update doc/integration.rst puts them into the notes.
 handoff-figures: handoff
-	python3 flow/handoff_figures.py --def build/tolosar_trf/final.def --checks build/checks/checks.json \
+	python3 flow/handoff_figures.py --def $(HANDOFF_TOP)/final.def \
+		--checks $(if $(filter build/eco,$(HANDOFF_TOP)),build/checks_eco,build/checks)/checks.json \
 		--handoff $(HANDOFF) $(HANDOFF_FIGURES_ARGS)
 
 # EQUIVALENCE OF THE FINAL NETLISTS
@@ -152,11 +159,18 @@ handoff-figures: handoff
 # scan outputs taken off both sides. The top takes the partitions as black boxes. A test may give
 # another netlist and folder on the command line.
 EQUIVALENCE_NETLIST_trf_port := $(HANDOFF)/trf_port.v
-EQUIVALENCE_NETLIST_tolosar_trf := $(HANDOFF)/tolosar_trf.v
+EQUIVALENCE_NETLIST_tolosar_trf := build/tolosar_trf/netlist/tolosar_trf.v
 EQUIVALENCE_DIR_trf_port := build/trf_port/eqcheck_final
 EQUIVALENCE_DIR_tolosar_trf := build/tolosar_trf/eqcheck_final
 EQUIVALENCE_BOXES_trf_port :=
 EQUIVALENCE_BOXES_tolosar_trf := --blackbox trf_port
+
+# Release 1.2's top is proved against rtl/ from its own netlist, since the hand-off carries the ECO's.
+build/tolosar_trf/netlist/tolosar_trf.v: build/tolosar_trf/final.odb flow/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=tolosar_trf DB_IN=build/tolosar_trf/final.odb NETLIST_OUT=$@ \
+		$(PNR) -threads $(HANDOFF_THREADS) -exit -log build/tolosar_trf/netlist/netlist.log flow/handoff_netlist.tcl \
+		> /dev/null 2>&1 || { tail -20 build/tolosar_trf/netlist/netlist.log; exit 1; }
 
 # The netlist copy keeps the scan output nets as wires, so the chains' last buffers stay.
 EQUIVALENCE_DROP_SCAN := sed -z -e 's/,\n *scan_out);/);/' -e 's/\n *scan_out,\n/\n/' \
