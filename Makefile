@@ -32,6 +32,15 @@ doc/images/%_routed.png: build/%/final.def flow/picture.tcl flow/%.cfg.tcl
 		openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(IMAGE_LOGS)/picture_routed.log 2>&1 \
 		|| { tail -20 $(IMAGE_LOGS)/picture_routed.log; exit 1; }
 
+# The release 1.3 ECO's top with the cells that it added
+images: doc/images/tolosar_trf_eco_routed.png
+
+doc/images/tolosar_trf_eco_routed.png: build/eco/final.def build/trf_port/trf_port.lef flow/picture.tcl flow/tolosar_trf.cfg.tcl
+	@mkdir -p $(@D) build/eco/logs
+	QT_QPA_PLATFORM=offscreen LEVEL=tolosar_trf IMAGE_VIEW=eco DEF_IN=$< IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_OUT=$@ \
+		openroad -no_splash -no_init -gui -exit flow/picture.tcl > build/eco/logs/picture.log 2>&1 \
+		|| { tail -20 build/eco/logs/picture.log; exit 1; }
+
 # GDS
 # KLayout streams each level's final DEF with the kit's cell and SRAM layouts, and the top with the
 # partition's own GDS as well.

@@ -235,6 +235,23 @@ if {$view eq "placed"} {
   }
 }
 
+# ECO CELLS
+# The cells that the release 1.3 ECO added are a few pixels wide, so each gets a mark as well.
+if {$view eq "eco"} {
+  set eco_group 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match eco_* $name] || [string match *level_mask_ext* $name]} {
+      gui::highlight_inst $name $eco_group
+      add_label -position [centre [$inst getBBox]] -color [dict get $group_colours $eco_group] -size 7 "\u25cf"
+      incr count
+    }
+  }
+  puts "ECO cells marked: $count"
+  lappend legend $eco_group "cells added by the ECO"
+}
+
 # LEGEND
 # Four entries to a row below the die, spaced in pixels of the picture
 if {$view eq "placed"} {
