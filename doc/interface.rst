@@ -4,8 +4,8 @@ Tolosar-TRF interface
 Tolosar-TRF receives four streams of 64-bit emulator bus transactions, finds those that match programmed comparators,
 compresses them into variable-length records and keeps them in one circular buffer per port until a trigger freezes
 every buffer. The host then reads all four buffers, one after the other, through the readout port. This note gives
-what is seen at the ports and registers, fully enough to build a testbench from. Sizes use the default of 16
-comparators per port (``COMPARATORS`` in ``trf_pkg``).
+what is seen at the ports and registers, fully enough to build a testbench from. The design is built with 18
+comparators per port (``COMPARATORS`` in ``trf_pkg``, which may be 4 to 18).
 
 Clocks and phases
 -----------------
@@ -244,14 +244,16 @@ Top registers
    * - 0x080 + 0x4 L
      - ``LEVEL_MASK_EXT`` (L = 0 to 3), from release 1.3
      - RW
-     - bit 2 p + c - 16: comparator c (16 or 17) of port p; bits 31:8 read 0
+     - bit 2 p + c - 16: comparator c (16 or 17) of port p; bits 31:8 read 0, and so does the bit of a comparator
+       that is not built
 
 ``LEVEL_MASK_LO`` and ``LEVEL_MASK_HI`` cover comparators 0 to 15 of each port, and ``LEVEL_MASK_EXT`` covers
 comparators 16 and 17, so that every comparator of the four ports can take part in a trigger. Before release 1.3 the
 masks covered comparators 0 to 15 alone, and 0x080 to 0x08C were unused addresses.
 
 ``ID`` reads 0x54524601 in every release. Software tells release 1.3 from earlier ones by writing a nonzero value to
-``LEVEL_MASK_EXT`` of level 0 and reading it back: release 1.3 returns the value, and earlier releases return 0.
+``LEVEL_MASK_EXT`` of level 0 while ``TRIGGER_CONTROL.levels`` is 0 and reading it back: release 1.3 returns the value,
+and earlier releases return 0. Software then writes the register's old value back.
 
 A level mask write takes effect from the core cycle after the write completes, for every mask word alike:
 

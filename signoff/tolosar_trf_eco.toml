@@ -101,3 +101,19 @@ reason = "APB carries byte addresses of 32-bit registers, and the specification 
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# ECO TARGETS
+# No cell of release 1.2 moves or changes size. The router's incremental routing also moves wires
+# of nets that the ECO did not change, so the rerouted nets are bounded rather than held to the
+# 847 that the patch and the repairs changed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
