@@ -77,7 +77,11 @@ def signoff_figures(report, modes, corners):
 def mismatched_inputs(report, layout, handoff, corners):
     """The inputs that sign-off read and that differ from those of the hand-off, and the layout of the hand-off."""
     inputs = report.get("inputs", {})
-    pairs = [(os.path.relpath(os.path.abspath(layout), REPO), layout)]
+    # sign-off knows the layout by its path in the project; one from elsewhere stands for the top's
+    name = os.path.relpath(os.path.abspath(layout), REPO)
+    if name.startswith(".."):
+        name = f"build/{DESIGN}/final.def"
+    pairs = [(name, layout)]
     pairs += [(f"build/{PARTITION}/{PARTITION}_{corner}.lib", os.path.join(handoff, f"{PARTITION}_{corner}.lib"))
               for corner in corners]
     pairs += [(name, os.path.join(REPO, name)) for name in sorted(inputs) if name.startswith("constraints/")]
