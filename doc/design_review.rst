@@ -218,7 +218,8 @@ comparators 16 and 17 of every port trigger.
      - Route the changed nets with every other net held as special wiring and splice the result; where that is not
        done, accept the router's moves and measure every clock figure and the flat timing again. Antenna repair and
        detailed routing are repeated before fill.
-     - ``nets_rerouted`` figure; clock figures and flat timing of the ECO's top
+     - ``nets_rerouted`` figure; clock figures and flat timing of the ECO's top; the routing of the changed nets
+       alone, tried outside the flow, in the eco-1 run record
    * - R24
      - Only register names survive synthesis, so a patch cannot find ``level_hit`` or the read multiplexer by name,
        and with release 1.2's netlist as the synthesized netlist ``equiv`` and ``gatesim`` fail on the new registers

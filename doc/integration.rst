@@ -50,6 +50,32 @@ pin of the top's register whose clock arrival is nearest the mean arrival at eve
 the mean arrival, as sign-off counts it. Sign-off picks that register for each corner on its own, which moves a
 port's slack by a few picoseconds at most.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 lets comparators 16 and 17 of every port take part in a trigger. It is a functional ECO on release 1.2's
+routed top, and the partitions are those of release 1.2.
+
+- Four new RW registers, ``LEVEL_MASK_EXT`` at 0x080 + 0x4 L, one for each trigger level, hold the level's mask bits
+  for comparators 16 and 17 (bit 2 p + c - 16). They reset to 0, so a chip that never writes them triggers as it did
+  with release 1.2. ``ID`` still reads 0x54524601. Software tells release 1.3 by writing a nonzero value to
+  ``LEVEL_MASK_EXT`` of level 0 while ``TRIGGER_CONTROL.levels`` is 0 and reading it back: release 1.3 returns it,
+  earlier releases read 0. The register map is in the interface note (Top registers).
+- The partition's RTL, netlist, layout and views are those of release 1.2. The deterministic views keep their hashes:
+  ``trf_port_slow.lib`` f4f8bcfe4530, ``trf_port_typical.lib`` 6f680288ab6c, ``trf_port_fast.lib`` eb5d8dafc3c8 and
+  ``trf_port.v`` 54b91f077a09, from the same partition DEF (603a47da4199). Its GDS and parasitics differ only in the
+  time they were written.
+- The outline, every pin's edge, layer, position and shape, the TopMetal1 straps, the keep-out, the port budgets,
+  modes, clocks and resets are unchanged.
+- Every view of the top is new: the GDS, the netlist and the parasitics follow the ECO's layout. In the abstract only
+  the antenna figures of four pins (``apb_addr[9]``, ``cross_trigger_in``, ``scan_in[3]``, ``scan_in[18]``) changed,
+  because the router rerouted their nets. The timing views and the constraints follow the new layout; in the
+  constraints the reference register of each port budget moved with the mean clock arrival, as in release 1.1.
+- Top scan chain 17 is 695 flops long (655 before): the 40 new registers are stitched into it.
+
+The chip replaces every view of the top. The insertion delay that the chip balances ``clk_src`` to is given under
+Clock insertion.
+
 Changes since release 1.1
 -------------------------
 

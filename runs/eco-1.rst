@@ -134,9 +134,50 @@ sibling leaf whose parent has room, and lands within 0.05 ns of its siblings' me
   eco_clock_leaf_0 sg13g2_buf_4  2 registers  latency slow 3.541 to 3.541, mean 3.541 ns
   eco_clock_leaf_8 sg13g2_buf_4  8 registers  latency slow 3.616 to 3.618, mean 3.617 ns
 
-Not done in these runs
-----------------------
+Routing the changed nets alone
+------------------------------
 
-- The router's incremental detailed routing moved 2,206 nets, far more than the 847 that the patch and the repairs
-  changed, clock nets among them. Routing the changed nets with every other net held as special wiring was not part
-  of these runs. The clock figures and the flat timing above are measured on the rerouted layout.
+The router's incremental detailed routing moved 2,206 nets, far more than the 847 that the patch and the placement
+repairs changed, and 27 clock nets among them. We tried the other way on run 10's placed database (the DEF written
+just before routing, with the 847 nets unrouted), with scripts in a scratch folder that are not part of the flow: a
+scratch session reads the DEF, turns the wiring of every other net into special wiring shape by shape, so that the
+router takes it as fixed metal, routes the listed nets (global route, antenna repair by jumpers alone, detailed
+route), and the new wiring of the listed nets is spliced into the original DEF's text. A script checked in every run
+that every other net's entry stayed byte for byte the same, and the result was read back and checked by the router's
+DRC check, its antenna check and a connectivity check of our own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - listed nets routed
+     - other nets let move
+     - router DRC
+     - antenna
+     - time
+   * - every other net held
+     - 538 of 847
+     - 0
+     - 0
+     - 0
+     - 108 s
+   * - nets over shut-in pins let move, clocks held
+     - 837 of 847
+     - 236
+     - 0
+     - 0
+     - 111 s
+   * - the same, clock nets too
+     - 847 of 847
+     - 244, 8 of them clock nets
+     - 0
+     - 0
+     - 120 s
+
+With every other net held, 309 nets cannot be routed: the ECO placed their cells under existing wires, and the router
+finds no access point (``No access point for u_trigger_sequencer.match_stage\[16\]$_DFF_PP0_/D``, 392 pins in
+all). That is also why the incremental route moves neighbours. Letting only the nets over those pins move routes all
+847 and moves 244 other nets, 8 of them clock nets, where the incremental route moved 814 and 27. The placed DEF also
+held 126 nets that the placement repairs had made and that the list left out. The splice does not follow the repair
+rounds on global routes and extracted wires, which route again, and was not timed. It is not part of the release 1.3
+flow, which accepts the router's moves and measures every clock figure and the flat timing again.
