@@ -68,12 +68,22 @@ eco-checks: build/eco/final.def
 	$(CHECKS) --top-def build/eco/final.def --config signoff/tolosar_trf_eco.toml --out $(ECO_CHECKS_OUT) \
 		--step reset_check="bash tools/run_reset_check.sh build/eco/src build/eco/reset_check" \
 		--step scan_shift="$(MAKE) eco-scan-shift" --step clock_phase="$(MAKE) eco-clock-phase" \
-		--step swept_gates="$(MAKE) eco-frozen-check"
+		--step swept_gates="$(MAKE) eco-frozen-check" --step new_paths="$(MAKE) eco-paths"
 
 eco-clock-phase: build/eco/design.json
 	bash tools/run_clock_phase.sh --design build/eco/design.json --out build/eco/clock_phase/rtl phase workload
 	bash tools/run_clock_phase.sh --design build/eco/design.json --netlists $(ECO_CHECKS_OUT)/views \
 		--out build/eco/clock_phase/final phase
+
+# Setup and hold of the ECO's new paths at both corners, flat, from the checks' views
+.PHONY: eco-paths
+eco-paths:
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_VIEWS=$(ECO_CHECKS_OUT)/views CHECK_MACROS="$(SYNTH_MACROS)" \
+		CHECK_SDC="constraints/func_mode.sdc constraints/tolosar_trf.sdc" ECO_PATHS_OUT=$(ECO_CHECKS_OUT)/eco_paths_$$corner.txt \
+		bash tools/run_router_tcl.sh 4 $(ECO_CHECKS_OUT)/eco_paths_$$corner.log flow/eco_paths.tcl || exit 1; \
+	done
+	cat $(ECO_CHECKS_OUT)/eco_paths_slow.txt $(ECO_CHECKS_OUT)/eco_paths_fast.txt
 
 # The [frozen] table of the ECO's configuration lists the gates that the ECO swept.
 eco-frozen: build/eco/final.def
