@@ -18,6 +18,25 @@ tolosar_trf,setup_slack_ns,0.303801
 tolosar_trf,synth_cells,4926
 tolosar_trf,timed_endpoints,10641
 tolosar_trf,wire_length_um,1.08648e+06
+tolosar_trf_eco,bench_cycles,168264
+tolosar_trf_eco,bench_freeze_latency_cycles,9
+tolosar_trf_eco,bench_port_rate_permille,1000
+tolosar_trf_eco,bench_readout_rate_permille,1000
+tolosar_trf_eco,bench_workload_end_ns,256844
+tolosar_trf_eco,bench_workload_start_ns,104824
+tolosar_trf_eco,cell_area_um2,171457
+tolosar_trf_eco,core_area_um2,8.85182e+06
+tolosar_trf_eco,die_area_um2,8.99611e+06
+tolosar_trf_eco,excepted_endpoints,3908
+tolosar_trf_eco,exceptions,17
+tolosar_trf_eco,hold_slack_ns,0.123241
+tolosar_trf_eco,max_delays_ns,66.4516
+tolosar_trf_eco,period_ns,6.4516
+tolosar_trf_eco,power_mw,148
+tolosar_trf_eco,setup_slack_ns,0.071776
+tolosar_trf_eco,synth_cells,5109
+tolosar_trf_eco,timed_endpoints,10881
+tolosar_trf_eco,wire_length_um,1.17094e+06
 trf_port,bench_cycles,168264
 trf_port,bench_freeze_latency_cycles,9
 trf_port,bench_port_rate_permille,1000

@@ -462,10 +462,11 @@ def classify(exception, facts, related):
 def read_config(root, path):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
-    if "include" in config:
-        included = os.path.join(root, config["include"])
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        included = os.path.join(root, name)
         if not os.path.isfile(included):
-            raise Unreadable(f"{path} includes {config['include']}, which is missing")
+            raise Unreadable(f"{path} includes {name}, which is missing")
         with open(included, "rb") as handle:
             for key, value in tomllib.load(handle).items():
                 config.setdefault(key, value)
