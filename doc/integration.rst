@@ -371,7 +371,7 @@ run through the partitions, 16 and 17 hold the top's registers on the related cl
 Figures of the current layout
 -----------------------------
 
-These figures come from the layouts and hand-off of commit 25b646f. ``make handoff-figures`` prints
+These figures come from the layouts and hand-off of commit bc22014. ``make handoff-figures`` prints
 them, and they are printed again after every layout run.
 
 The outline is 3673.44 x 2448.96 um, and every coordinate below counts from its south-west corner.
@@ -518,16 +518,16 @@ From the ``clk_src`` pin to the latest register, as the project's checks measure
      - fast
      - limit
    * - ``clk_src``
-     - 3.734 ns
-     - 1.625 ns
+     - 3.817 ns
+     - 1.649 ns
      - <= 5.1 ns
    * - ``clk_div2``
-     - 3.640 ns
-     - 1.559 ns
+     - 3.669 ns
+     - 1.565 ns
      - <= 5.1 ns
    * - ``clk_div4``
-     - 3.563 ns
-     - 1.531 ns
+     - 3.578 ns
+     - 1.534 ns
      - <= 5.1 ns
 
 Views
@@ -542,16 +542,16 @@ Views
      - sha256
    * - ``tolosar_trf.gds``
      - layout, partitions, SRAMs and cells merged
-     - 66.4
-     - 8caac37ab6d5
+     - 68.2
+     - 45791a0c7a19
    * - ``tolosar_trf.lef``
      - abstract
      - 0.3
-     - 6fb7da3e76e1
+     - 764f564ef9fe
    * - ``tolosar_trf_slow.lib``
      - timing view of the block
      - 2.5
-     - db8818f5066b
+     - be351172a298
    * - ``trf_port_slow.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
@@ -559,7 +559,7 @@ Views
    * - ``tolosar_trf_typical.lib``
      - timing view of the block
      - 2.6
-     - e624b7fc286d
+     - a4a056566715
    * - ``trf_port_typical.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
@@ -567,7 +567,7 @@ Views
    * - ``tolosar_trf_fast.lib``
      - timing view of the block
      - 2.6
-     - 6b94a1ba3867
+     - 7f92e1f0b7fb
    * - ``trf_port_fast.lib``
      - timing view of the partition, for the top's netlist
      - 1.2
@@ -579,38 +579,38 @@ Views
    * - ``trf_port_slow.spef``
      - parasitics of each partition
      - 44.8
-     - 798046d685bc
+     - 8610b6d1e7c9
    * - ``trf_port_typical.spef``
      - parasitics of each partition
      - 44.8
-     - e45db23d777a
+     - 635842ac8b4d
    * - ``trf_port_fast.spef``
      - parasitics of each partition
      - 44.8
-     - 7141ad60fa3c
+     - 1bd8f7421628
    * - ``tolosar_trf.v``
      - netlist of the top
      - 1.2
-     - ab8e4fe3a3b9
+     - 52ddb16fa3df
    * - ``tolosar_trf_slow.spef``
      - parasitics of the top
-     - 11.3
-     - 4da3c22824dc
+     - 12.9
+     - 72d244619844
    * - ``tolosar_trf_typical.spef``
      - parasitics of the top
-     - 11.3
-     - 8058f48bfb63
+     - 12.9
+     - d9fdd452f754
    * - ``tolosar_trf_fast.spef``
      - parasitics of the top
-     - 11.3
-     - 5fb87fab9f8a
+     - 12.9
+     - b7bf304dad00
    * - ``tolosar_trf.func.sdc``
      - constraints
-     - 0.4
-     - 780eb0cbbdbe
+     - 0.3
+     - 0e06dfb0eab4
    * - ``tolosar_trf.shift.sdc``
      - constraints
-     - 0.4
-     - 72a46f0e22ba
+     - 0.3
+     - 040ee944d389
 
 .. figures: end

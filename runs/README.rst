@@ -283,3 +283,36 @@ figure. Commits are those of the inputs.
      - 0
      - 63.6%
      - `release-1.2 <release-1.2.rst>`_
+   * - eco-1
+     - 97479c3
+     - ECO on the top
+     - routed, frozen and slack checks of sign-off
+     - +0.072
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 171,457 um2 of top cells
+     - `eco-1 <eco-1.rst>`_
+   * - record-1.3
+     - 6755372
+     - both and the ECO
+     - SIGNOFF PASS, figures recorded
+     - +0.480 / +0.304 / +0.072
+     - 0
+     - +0.081 / +0.130 / +0.123
+     - 0
+     - 0
+     - 63.6%
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - bc22014
+     - both and the ECO
+     - SIGNOFF PASS, release bars
+     - +0.480 / +0.304 / +0.072
+     - 0
+     - +0.081 / +0.130 / +0.123
+     - 0
+     - 0
+     - 63.6%
+     - `release-1.3 <release-1.3.rst>`_
