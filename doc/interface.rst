@@ -535,8 +535,8 @@ Both assert asynchronously and are released through synchronizers. While ``rst_n
   has finished it.
 - The core leaves reset on the third ``clk_src`` edge after ``rst_n`` rises, and the APB side sees it two ``pclk``
   edges later (one edge more each when the rise or the core's release meets an edge's setup window). That is about
-  60 ns at the rated clocks. An access whose setup phase comes before then ends with ``apb_slverr`` and has no
-  effect.
+  60 ns at the rated clocks. An access whose setup phase comes on that edge or before it ends with ``apb_slverr``
+  and has no effect.
 - The first access after either reset ends (``apb_sel`` on the first ``pclk`` edge after the release) is carried out
   normally, unless the core is still in reset by the bound above.
 
